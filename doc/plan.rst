@@ -1,0 +1,257 @@
+Incheon-QTR specification
+=========================
+
+Incheon-QTR tracks four laser beacons on a quadrant detector. Each beacon's pseudorandom code BPSK-modulates an electrical subcarrier on the laser intensity. One correlator lane per beacon wipes the subcarrier and the code off the four quadrant samples, a shared loop unit closes each lane's carrier and code loops, and a normalizer turns the lane's sliding-window sums into X and Y angle errors and a beacon power for the mirror controller.
+
+The block is built on IHP SG13G2 at 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C). A sky130 build of the same RTL at 80 MHz (12.5 ns, ss 1.60 V 100 C) is kept as the synthesized reference. The ports, registers and memory windows are in the interface description (Incheon-QTR interface). This document gives the function, the arithmetic that the reference model follows bit for bit, the cycle budgets, the clocking and reset plan and the floorplan.
+
+Design parameters
+-----------------
+
+=================  =========  =====================================================
+Parameter          Value      Meaning
+=================  =========  =====================================================
+``NUM_LANES``      4          correlator lanes, 3 to 5 allowed
+code length        16..8192   chips per code period, set per lane
+code rate          < 2^17     code NCO step, so at least four samples per chip
+code period        >= 64      samples per code period (16 chips at four samples)
+window             64         code periods in each sliding-window sum
+queue depth        NUM_LANES  angle words held for the output
+=================  =========  =====================================================
+
+``NUM_LANES`` was set from the first synthesis (see the run records): it is the value within 3 to 5 whose cell count comes nearest 32,000.
+
+Data flow
+---------
+
+A sample enters on the west edge, is offset-corrected in ``qtr_frontend`` and reaches every lane on a registered 48-bit quadrant bus plus the 14-bit sum channel. Each lane (``qtr_lane``) mixes the quadrants and the sum channel with its carrier NCO, multiplies them by its early, prompt and late code chips and accumulates twelve coherent sums. At the end of each code period the lane copies them into dump registers and raises a dump request.
+
+``qtr_loop`` serves one dump every two cycles. Its front stage reads the dump, forms six envelopes and eight noncoherent terms, updates the lane's sliding-window sums and hands the terms to the lane for its history memory. Its back stage computes the code and carrier discriminators through an iterative divider, runs the lane's two loop filters and writes the new NCO rates back into the lane. ``qtr_normalizer`` divides the sliding sums into X and Y and queues a 64-bit word for the valid/ready output. ``qtr_regfile`` holds the control registers on ``core_clk`` and ``qtr_apb_bridge`` carries APB transfers over from ``apb_pclk``.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``sat_n(v)`` clamps ``v`` to the signed n-bit range. ``>>>`` is an arithmetic right shift and ``/`` below is always the division ``div(n, d) = sign(n) * floor(|n| * 2^f / d)``, with ``div = 0`` when ``d = 0``.
+
+Front end
+~~~~~~~~~
+
+Each 12-bit field of ``smp_data`` is an unsigned ADC code (quadrant A in [11:0], B in [23:12], C in [35:24], D in [47:36]). With the unsigned 12-bit offsets ``off_A`` .. ``off_D``:
+
+- ``q_i = sat_12(raw_i - off_i)``, signed 12 bits.
+- ``s = q_A + q_B + q_C + q_D``, signed 14 bits.
+
+Quadrants are numbered counterclockwise from the upper right: A (+x, +y), B (-x, +y), C (-x, -y), D (+x, -y).
+
+Carrier NCO and mixer
+~~~~~~~~~~~~~~~~~~~~~
+
+The carrier phase ``theta`` is 32 bits. For sample k, ``idx = theta_k[31:26]``, ``sin = TAB[idx]`` and ``cos = TAB[(idx + 16) mod 64]``, where ``TAB[i] = round(127 * sin(2 * pi * i / 64))``. The first quarter is
+
+``0 12 25 37 49 60 71 81 90 98 106 112 117 122 125 126 127``
+
+for i = 0 to 16, and the rest follows by symmetry (``TAB[32 - i] = TAB[i]``, ``TAB[32 + i] = -TAB[i]``).
+
+- ``mi_i = q_i * cos`` and ``mq_i = -(q_i * sin)`` for each quadrant (20 bits).
+- ``mi_s = s * cos`` and ``mq_s = -(s * sin)`` for the sum channel (22 bits).
+- ``theta_(k+1) = theta_k + carrier_rate`` modulo 2^32.
+
+Code NCO and replicas
+~~~~~~~~~~~~~~~~~~~~~
+
+The code phase ``phi`` is 32 bits: the chip index in [31:19] and the chip fraction in [18:0]. With ``L`` chips per period (``CODE_LENGTH + 1``):
+
+- the prompt chip is ``c = phi_k[31:19]``;
+- the early chip is ``c + phi_k[18]``, taken as 0 when it equals L;
+- the late chip is ``c - 1 + phi_k[18]``, taken as L - 1 when it is -1.
+
+Chip j is bit ``j mod 32`` of code word ``j / 32``. A chip bit of 0 means +1 and a bit of 1 means -1.
+
+The next phase is ``phi_k + code_rate``, computed in 33 bits. When its chip index is L or more, L * 2^19 is subtracted and sample k is the last of its code period. The code rate is below 2^17, so the phase never steps more than a quarter chip.
+
+Coherent accumulators
+~~~~~~~~~~~~~~~~~~~~~
+
+With the prompt, early and late chip values ``p``, ``e`` and ``l`` (+1 or -1), every valid sample adds to twelve 32-bit accumulators, which wrap:
+
+==========  ==================  ==========  ==================
+Dump word   Sum                 Dump word   Sum
+==========  ==================  ==========  ==================
+0 .. 3      ``p * mi_i``        8           ``e * mi_s``
+4 .. 7      ``p * mq_i``        9           ``e * mq_s``
+            (quadrant A..D)     10          ``l * mi_s``
+                                11          ``l * mq_s``
+==========  ==================  ==========  ==================
+
+After the last sample of a period the twelve sums, that sample included, are copied into the dump registers and the accumulators start again from zero with the next sample. Software keeps code length and signal level such that the sums do not wrap.
+
+Envelopes and terms
+~~~~~~~~~~~~~~~~~~~
+
+The loop unit scales each dump word to 16 bits: ``v = sat_16(dump >>> DUMP_SHIFT)``. The envelope of a pair is computed without multipliers:
+
+``env(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 2) + (min(|a|, |b|) >> 3)``
+
+which is unsigned and below 45,057. With ``ip = v0 + v1 + v2 + v3`` and ``qp = v4 + v5 + v6 + v7`` (18 bits each), the eight terms of a dump are:
+
+====  =========================================  ==========
+Term  Value                                      Type
+====  =========================================  ==========
+0..3  ``env(v_i, v_(i+4))``, quadrants A..D      unsigned 16
+4     ``env(v8, v9)``, early                     unsigned 16
+5     ``env(v10, v11)``, late                    unsigned 16
+6     ``(t0 + t1 + t2 + t3) >> 2``, prompt power  unsigned 16
+7     ``sat_16((|ip| - |qp|) >>> 2)``, lock term  signed 16
+====  =========================================  ==========
+
+Discriminators and loop filters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both discriminators use f = 10 and lie in [-1024, 1024]:
+
+- code: ``dk = div(t4 - t5, t4 + t5)``;
+- carrier: ``dc = div(sign(ip) * qp, |ip| + |qp|)``, with ``sign(0) = +1``.
+
+A discriminator is taken as 0 while its loop is open (``LOOP_CTRL``). Each lane keeps two 32-bit integrators, cleared when the lane starts. With the gains of ``LOOP_GAIN`` as left shifts of the sign-extended discriminator, modulo 2^32:
+
+- ``int_c = int_c + (dc << ki_c)`` and ``carrier_rate = base_c + int_c + (dc << kp_c)``;
+- ``int_k = int_k + (dk << ki_k)`` and ``code_rate = clamp(base_k + int_k + (dk << kp_k), 0, 2^17 - 1)``.
+
+The code rate's sum is taken over signed values in 34 bits before the clamp. ``base_c`` and ``base_k`` are the lane's ``CARRIER_RATE`` and ``CODE_RATE`` registers. A positive discriminator raises the rate.
+
+Sliding-window sums
+~~~~~~~~~~~~~~~~~~~
+
+Each lane's history memory keeps the terms of its last 64 dumps, one 32-bit word per term (the term sign-extended), dump n in slot ``n mod 64`` at word address ``8 * slot + term``. For dump n the loop unit updates eight 24-bit sums ``S_j = S_j + t_j(n) - t_j(n - 64)``, where ``t_j(n - 64)`` counts as 0 while n < 64, because the memory holds stale data until the window has filled once. The sums and n are cleared when the lane starts.
+
+Angle word
+~~~~~~~~~~
+
+With ``den = S0 + S1 + S2 + S3``, ``nx = (S0 + S3) - (S1 + S2)`` and ``ny = (S0 + S1) - (S2 + S3)``, the normalizer forms ``x = div(nx, den)`` and ``y = div(ny, den)`` with f = 11, so both lie in [-2048, 2048]. The word layout is in the interface description. Its flags are:
+
+- window full: n >= 63, so the sums span 64 dumps;
+- code lock: ``S4 + S5 > 2 * S6``;
+- carrier lock: ``2 * S7 > S6``, with S7 signed;
+- dropped: at least one word was dropped since the previous word that entered the queue.
+
+Pipeline and cycle budgets
+--------------------------
+
+Cycles are counted in rising edges of ``core_clk``. E is the edge at which the front end's input register takes a sample with ``smp_valid`` high.
+
+======  ==========================================================
+Edge    Event
+======  ==========================================================
+E       input register at the west edge
+E+1     offset and saturation
+E+2     quadrant bus and sum channel leave the front end
+E+3     arrival register in each lane
+E+4     mixer products and chips registered, both NCOs step
+E+5     accumulators updated; at a period end the dump registers load (D)
+======  ==========================================================
+
+Both NCOs step at E+4 with the rates that the lane's rate registers hold after edge E+3.
+
+Dump to new rates
+~~~~~~~~~~~~~~~~~
+
+D is the edge at which a lane's dump registers load and its request rises. Without contention:
+
+=========  =====  =============================================
+Step       Edge   Note
+=========  =====  =============================================
+arbitrate  D+1    grant G registered
+dump read  D+3    two halves, at G+1 and G+2
+envelopes  D+5    three envelope units, one half a cycle
+queue      D+6    terms and sums done; back-stage entry written
+divide     D+17   entry taken at D+7, quotients at D+17
+filter     D+20   three stages
+write-back D+22   a register at each end of the wire
+apply      D+23   the lane's rate registers load
+=========  =====  =============================================
+
+The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. Each lane has at most one dump in flight, so it never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load.
+
+Dump to angle word
+~~~~~~~~~~~~~~~~~~
+
+A lane granted at G has its new sums at G+5 and its word enters the output queue at G+17, so with an empty queue ``ang_valid`` is high with that word after edge D+18. The arbiter grants at most one lane every two cycles. When every lane ends its period at the same edge, lane r in grant order (r = 0 first) gets its grant at D+1+2r and its word at D+18+2r: the last of four words leaves by D+24 and a fifth by D+26, within the specification's 32 cycles.
+
+Arbitration
+~~~~~~~~~~~
+
+At each edge at which the front stage is free, the arbiter grants the first lane with a dump request, searching round-robin from the lane after the last granted one (lane 0 after reset). The front stage is free again two edges after a grant. The arbiter serves every pending dump, whether its lane is still enabled or not.
+
+Every stage has a fixed latency and only the arbiter and the back-stage queue can delay a dump. Neither stage ever waits on the output queue.
+
+History memory traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane prefetches the eight old terms of its next slot into registers during the code period before they are needed, so the sums at G+5 never wait for the memory. After the loop unit hands over the terms of dump n at G+5, the lane writes them to slot ``n mod 64`` on port B in eight cycles, and then reads slot ``(n + 1) mod 64`` on port A in eight more. The read of every slot therefore comes before its next write, and with a code period of at least 64 cycles the prefetch has ended (at about G+26) before the next dump. APB reads of the history window use port A and wait while this update runs, so the two ports never address one word in the same cycle.
+
+Output queue
+~~~~~~~~~~~~
+
+The output queue holds ``NUM_LANES`` words and presents its head on ``ang_data`` with ``ang_valid``. A word is taken at an edge with ``ang_valid`` and ``ang_ready`` both high. A word that arrives at an edge at which the queue is full and no word is taken is dropped and counted in ``DROP_COUNT``. The next word that enters the queue carries the dropped flag. Queued words never change.
+
+Lane enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane starts when its ``LANE_EN`` bit is set and the lane is idle and not busy. It clears its NCO phases, accumulators, integrators, sliding sums, dump count and history slot, loads its rates from ``CARRIER_RATE`` and ``CODE_RATE``, and fetches code words 0 and 1. It takes samples from the first valid one whose arrival edge comes after the fetch, at most eight cycles after the start. Software writes the lane's registers and code only while the lane is disabled, and keeps ``smp_valid`` low for 32 cycles after the write that enables lanes when it needs to know which sample is first.
+
+Clearing ``LANE_EN`` stops the lane at the next edge and discards its partial period. A dump that was already requested is still served: its terms go into the history memory and the sums, its angle word is queued, and its rate write-back is discarded. The lane is busy from its dump request until the last of these steps, and a new enable takes effect only once it is idle, so a restarted lane never sees an old dump.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge. Six integrated clock gates (``sg13g2_slgcp_1`` behind ``qtr_clock_gate``, test enable on ``scan_en``) sit near the die centre at the first level below the root:
+
+==============  ======================================================================
+Gate            Open while
+==============  ======================================================================
+lane 0..3       the lane is enabled, busy, or has a memory-window access in flight
+shared          any lane is enabled, or a dump is in the loop unit or the normalizer
+output queue    a word enters or leaves the queue
+==============  ======================================================================
+
+The register file and the bridge's core half stay on the ungated trunk. A lane's datapath also holds on its own enable, so a gate opened for a window access changes nothing else. The output queue has its own gate so that words waiting for ``ang_ready`` keep no other logic clocked. ``apb_pclk`` clocks only the APB half of the bridge.
+
+Insertion delay must stay under 2.7 ns and skew under 0.6 ns over every sink, the twelve SRAM clock pins included, at every corner. A RAM's clock pin must not arrive later than the clock of its capture registers, since the two-port read path has under 1 ns of slack.
+
+Resets
+~~~~~~
+
+Both resets are active low and enter as asynchronous inputs.
+
+- ``core_rst_n`` is sampled by two flops on ``core_clk``. The first blocks every RAM enable one edge before the second clears the core flops, so no RAM pin moves inside an access cycle. Release is at the second edge after the rise.
+- ``apb_presetn`` clears the APB half of the bridge at once and is released through two flops on ``apb_pclk``.
+- Each domain sees the other's reset through a two-flop level synchronizer on its own clock. The APB half then completes any transfer with ``PSLVERR``. The core half finishes its current cycle and waits for the request to fall before it accepts another. After its own reset, each half waits for the other's handshake line to be low.
+- With ``scan_mode`` high the synchronizers are bypassed and the tester drives both resets.
+
+Each reset must stay low for at least 8 ``core_clk`` cycles and 4 ``apb_pclk`` cycles (80 ns at the nominal clocks), long enough for both synchronizers, the core's two-stage assertion and the handshake's abort.
+
+Scan
+~~~~
+
+The design has full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 holds the ``apb_pclk`` flops, so no chain crosses clocks. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer tree. In scan mode the RAM enables are held off.
+
+Memories
+--------
+
+Each lane has one code RAM (256 x 32 single-port, ``qtr_code_ram``) and one history RAM (512 x 32 two-port, ``qtr_history_ram``). On IHP they are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x32_c2_bm_bist``, on sky130 ``sky130_sram_1kbyte_1rw1r_32x256_8`` and ``sky130_sram_2kbyte_1rw1r_32x512_8``. The wrappers tie off BIST, set byte masks to all ones and the ``*_DLY`` pins to 1, and block the enables during reset and in scan mode. The IHP history wrapper asserts in simulation that the two ports never address one word in the same cycle.
+
+A read at edge t is captured in registers at edge t+1 and used from there. The two-port read takes 6.6 ns at the slow corner (6.95 ns derated), so the capture registers sit along the macro's pin edge, each within about 100 um of its own DOUT pin.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. The eight macros take 800,554 um2. Cells after scan, the clock tree and repair are expected at 0.76 to 1.05 mm2, which gives a core of 3.0 to 3.6 mm2. The first trial uses a die of 2,160 x 1,440 um with the core inset 15 um. The outline is recomputed from the routed area at RTL freeze and then fixed.
+
+- The history RAMs sit on the north and south edges, unrotated: lanes 0 and 1 north at the west and east ends (R0, pins facing south), lanes 2 and 3 south (MX, pins facing north). The gap between each pair, about 790 um, carries the APB pins (north) and the scan pins (south).
+- The code RAMs are flush with the core's west edge (lanes 0 and 2) and east edge (lanes 1 and 3), 100 um from their lane's history RAM, with pins facing that RAM's pin edge. The channel holds the lane's RAM interface and capture registers and has no blockage.
+- The west edge between the code RAMs is about 530 um long. Its middle 400 um carries ``core_clk``, ``core_rst_n`` and the sample pins. The east edge's middle 400 um carries the output pins.
+- Each lane's logic fills its quadrant towards the centre, kept there by a region guide. The front end sits at the west centre, the loop unit at the centre, the normalizer at the east centre and the register file at the north centre under the APB pins.
+- Macros get a halo of at least 20 um. Their Metal1 to Metal4 blockage leaves only Metal5 above them, so no signal bus is planned over a macro.
+- Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps with the block's supply pins. Metal5 straps cross each SRAM's Metal4 supply pins. TopMetal2 belongs to the chip and carries no shape of this block.
+
+The block is flat, with no hardened partitions, so flat timing is the signed-off timing.
