@@ -7,7 +7,11 @@
     "rtl/sky130/qtr_code_ram.sv",
     "rtl/sky130/qtr_history_ram.sv",
     "rtl/qtr_frontend.sv",
+    "rtl/qtr_carrier_nco.sv",
+    "rtl/qtr_code_nco.sv",
     "rtl/qtr_lane.sv",
+    "rtl/qtr_envelope.sv",
+    "rtl/qtr_divider.sv",
     "rtl/qtr_loop.sv",
     "rtl/qtr_normalizer.sv",
     "rtl/qtr_apb_bridge.sv",

@@ -61,7 +61,7 @@ When a word meets a full queue and none leaves at that edge, it is dropped and `
 APB transfers
 -------------
 
-The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 16 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
+The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 24 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. A register access takes about 7 and a window access about 9, and a history read that meets the lane's history update up to about 17. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
 
 ``apb_pslverr`` is high, and the transfer has no effect, for:
 
@@ -136,7 +136,7 @@ Resets
 ================================  ====================================================================================
 Event                             Effect
 ================================  ====================================================================================
-``core_rst_n`` low                RAM enables are blocked at the next ``core_clk`` edge, every core register clears at the edge after. Lanes stop, queues empty, ``ang_valid`` falls, samples are ignored. The APB half sees the reset through its synchronizer and completes every transfer with ``PSLVERR`` until the core is out of reset. RAM contents stay, except a code-window write that is cut by the reset.
+``core_rst_n`` low                RAM enables are blocked at the second ``core_clk`` edge, every core register clears at the third. Lanes stop, queues empty, ``ang_valid`` falls, samples are ignored. The APB half sees the reset through its synchronizer and completes every transfer with ``PSLVERR`` until the core is out of reset. RAM contents stay, except a code-window write that is cut by the reset.
 ``apb_presetn`` low               The APB half clears at once and ignores ``apb_psel``; ``apb_pready`` and ``apb_pslverr`` are low. The core half sees the reset through its synchronizer, ends its current cycle and drops the transfer. A transfer cut this way may or may not have taken effect. Core registers and lanes are not touched.
 a core reset during a transfer    The transfer returns ``PSLVERR``. A register write is lost with the reset. A code-window write may leave the addressed word old or new, so software reloads that word after a core reset.
 either reset ends                 The first transfer may start in the cycle after ``apb_presetn`` rises. It completes normally once both halves are out of reset, or returns ``PSLVERR`` while the core is still in reset.

@@ -1,7 +1,7 @@
 Incheon-QTR specification
 =========================
 
-Incheon-QTR tracks four laser beacons on a quadrant detector. Each beacon's pseudorandom code BPSK-modulates an electrical subcarrier on the laser intensity. One correlator lane per beacon wipes the subcarrier and the code off the four quadrant samples, a shared loop unit closes each lane's carrier and code loops, and a normalizer turns the lane's sliding-window sums into X and Y angle errors and a beacon power for the mirror controller.
+Incheon-QTR tracks laser beacons on a quadrant detector, one per correlator lane (three in this build). Each beacon's pseudorandom code BPSK-modulates an electrical subcarrier on the laser intensity. One correlator lane per beacon wipes the subcarrier and the code off the four quadrant samples, a shared loop unit closes each lane's carrier and code loops, and a normalizer turns the lane's sliding-window sums into X and Y angle errors and a beacon power for the mirror controller.
 
 The block is built on IHP SG13G2 at 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C). A sky130 build of the same RTL at 80 MHz (12.5 ns, ss 1.60 V 100 C) is kept as the synthesized reference. The ports, registers and memory windows are in the interface description (Incheon-QTR interface). This document gives the function, the arithmetic that the reference model follows bit for bit, the cycle budgets, the clocking and reset plan and the floorplan.
 
@@ -11,15 +11,15 @@ Design parameters
 =================  =========  =====================================================
 Parameter          Value      Meaning
 =================  =========  =====================================================
-``NUM_LANES``      4          correlator lanes, 3 to 5 allowed
+``NUM_LANES``      3          correlator lanes, 3 to 5 allowed
 code length        16..8192   chips per code period, set per lane
 code rate          < 2^17     code NCO step, so at least four samples per chip
-code period        >= 64      samples per code period (16 chips at four samples)
+code period        >= 80      samples per code period
 window             64         code periods in each sliding-window sum
 queue depth        NUM_LANES  angle words held for the output
 =================  =========  =====================================================
 
-``NUM_LANES`` was set from the first synthesis (see the run records): it is the value within 3 to 5 whose cell count comes nearest 32,000.
+``NUM_LANES`` was set from the first synthesis, with the IHP slow library, no wire-load model and every register kept: 53,486 cells with three lanes, 67,760 with four and 82,526 with five (run record ``runs/first_synthesis.rst``). Three lanes come nearest the planned 32,000 cells, so the block tracks three beacons. The cells are about twice the plan's estimate per unit, mostly because every IHP flop with an enable needs a multiplexer and the sliding sums, integrators and rate registers are kept per lane.
 
 Data flow
 ---------
@@ -117,12 +117,12 @@ A discriminator is taken as 0 while its loop is open (``LOOP_CTRL``). Each lane 
 - ``int_c = int_c + (dc << ki_c)`` and ``carrier_rate = base_c + int_c + (dc << kp_c)``;
 - ``int_k = int_k + (dk << ki_k)`` and ``code_rate = clamp(base_k + int_k + (dk << kp_k), 0, 2^17 - 1)``.
 
-The code rate's sum is taken over signed values in 34 bits before the clamp. ``base_c`` and ``base_k`` are the lane's ``CARRIER_RATE`` and ``CODE_RATE`` registers. A positive discriminator raises the rate.
+The code rate's sum is taken over signed 32-bit values in 34 bits before the clamp, so a ``base_k`` of 2^31 or more counts as negative. ``base_c`` and ``base_k`` are the lane's ``CARRIER_RATE`` and ``CODE_RATE`` registers. A positive discriminator raises the rate.
 
 Sliding-window sums
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane's history memory keeps the terms of its last 64 dumps, one 32-bit word per term (the term sign-extended), dump n in slot ``n mod 64`` at word address ``8 * slot + term``. For dump n the loop unit updates eight 24-bit sums ``S_j = S_j + t_j(n) - t_j(n - 64)``, where ``t_j(n - 64)`` counts as 0 while n < 64, because the memory holds stale data until the window has filled once. The sums and n are cleared when the lane starts.
+Each lane's history memory keeps the terms of its last 64 dumps, one 32-bit word per term (terms 0 to 6 zero-extended, term 7 sign-extended), dump n in slot ``n mod 64`` at word address ``8 * slot + term``. For dump n the loop unit updates eight 24-bit sums ``S_j = S_j + t_j(n) - t_j(n - 64)``, where ``t_j(n - 64)`` counts as 0 while n < 64, because the memory holds stale data until the window has filled once. The sums and n are cleared when the lane starts.
 
 Angle word
 ~~~~~~~~~~
@@ -170,24 +170,24 @@ write-back D+22   a register at each end of the wire
 apply      D+23   the lane's rate registers load
 =========  =====  =============================================
 
-The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. Each lane has at most one dump in flight, so it never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load.
+The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. When every lane ends its period at one edge, the last of them has its rates at ``D + 23 + 11 * (NUM_LANES - 1)``, which is D+45 with three lanes, D+56 with four and D+67 with five. A code period of at least 80 samples therefore leaves each lane at most one dump in flight, and the queue never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load.
 
 Dump to angle word
 ~~~~~~~~~~~~~~~~~~
 
-A lane granted at G has its new sums at G+5 and its word enters the output queue at G+17, so with an empty queue ``ang_valid`` is high with that word after edge D+18. The arbiter grants at most one lane every two cycles. When every lane ends its period at the same edge, lane r in grant order (r = 0 first) gets its grant at D+1+2r and its word at D+18+2r: the last of four words leaves by D+24 and a fifth by D+26, within the specification's 32 cycles.
+A lane granted at G has its new sums at G+5 and its word enters the output queue at G+17, so with an empty queue ``ang_valid`` is high with that word after edge D+18. The arbiter grants at most one lane every two cycles. When every lane ends its period at the same edge, lane r in grant order (r = 0 first) gets its grant at D+1+2r and its word at D+18+2r: the last of three words leaves by D+22, and with four or five lanes by D+24 or D+26, within the specification's 32 cycles.
 
 Arbitration
 ~~~~~~~~~~~
 
-At each edge at which the front stage is free, the arbiter grants the first lane with a dump request, searching round-robin from the lane after the last granted one (lane 0 after reset). The front stage is free again two edges after a grant. The arbiter serves every pending dump, whether its lane is still enabled or not.
+At each edge at which the front stage is free, the arbiter grants the first lane with a dump request, searching round-robin from the lane after the last granted one. After reset the search starts at lane 0. The front stage is free again two edges after a grant. The arbiter serves every pending dump, whether its lane is still enabled or not.
 
 Every stage has a fixed latency and only the arbiter and the back-stage queue can delay a dump. Neither stage ever waits on the output queue.
 
 History memory traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane prefetches the eight old terms of its next slot into registers during the code period before they are needed, so the sums at G+5 never wait for the memory. After the loop unit hands over the terms of dump n at G+5, the lane writes them to slot ``n mod 64`` on port B in eight cycles, and then reads slot ``(n + 1) mod 64`` on port A in eight more. The read of every slot therefore comes before its next write, and with a code period of at least 64 cycles the prefetch has ended (at about G+26) before the next dump. APB reads of the history window use port A and wait while this update runs, so the two ports never address one word in the same cycle.
+Each lane prefetches the eight old terms of its next slot into registers during the code period before they are needed, so the sums at G+5 never wait for the memory. After the loop unit hands over the terms of dump n at G+5, the lane writes them to slot ``n mod 64`` on port B in eight cycles, and then reads slot ``(n + 1) mod 64`` on port A in eight more. The read of every slot therefore comes before its next write, and with a code period of at least 80 cycles the prefetch has ended (at about G+26) before the next dump. APB reads of the history window use port A and wait while this update runs, so the two ports never address one word in the same cycle.
 
 Output queue
 ~~~~~~~~~~~~
@@ -197,33 +197,33 @@ The output queue holds ``NUM_LANES`` words and presents its head on ``ang_data``
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane starts when its ``LANE_EN`` bit is set and the lane is idle and not busy. It clears its NCO phases, accumulators, integrators, sliding sums, dump count and history slot, loads its rates from ``CARRIER_RATE`` and ``CODE_RATE``, and fetches code words 0 and 1. It takes samples from the first valid one whose arrival edge comes after the fetch, at most eight cycles after the start. Software writes the lane's registers and code only while the lane is disabled, and keeps ``smp_valid`` low for 32 cycles after the write that enables lanes when it needs to know which sample is first.
+A lane starts when its ``LANE_EN`` bit is set and the lane is idle and not busy. It clears its NCO phases, accumulators, integrators, sliding sums, dump count and history slot, loads its rates from ``CARRIER_RATE`` and ``CODE_RATE``, and fetches code word 0, the last code word (for the late replica of chip 0) and word 1. It takes samples from the first valid one whose arrival edge comes after the fetch, at most eight cycles after the start. Software writes the lane's registers and code only while the lane is disabled, and ``OFFSET_AB``, ``OFFSET_CD``, ``LOOP_CTRL`` and ``LOOP_GAIN`` only while every lane is disabled. It keeps ``smp_valid`` low for 32 cycles after the write that enables lanes when it needs to know which sample is first.
 
 Clearing ``LANE_EN`` stops the lane at the next edge and discards its partial period. A dump that was already requested is still served: its terms go into the history memory and the sums, its angle word is queued, and its rate write-back is discarded. The lane is busy from its dump request until the last of these steps, and a new enable takes effect only once it is idle, so a restarted lane never sees an old dump.
 
 Clocking
 --------
 
-``core_clk`` enters on the west edge. Six integrated clock gates (``sg13g2_slgcp_1`` behind ``qtr_clock_gate``, test enable on ``scan_en``) sit near the die centre at the first level below the root:
+``core_clk`` enters on the west edge. Five integrated clock gates with three lanes (``sg13g2_slgcp_1`` behind ``qtr_clock_gate``, test enable on ``scan_en``) sit near the die centre at the first level below the root:
 
 ==============  ======================================================================
 Gate            Open while
 ==============  ======================================================================
-lane 0..3       the lane is enabled, busy, or has a memory-window access in flight
+lane 0..2       the lane is enabled, busy, or has a memory-window access in flight
 shared          any lane is enabled, or a dump is in the loop unit or the normalizer
 output queue    a word enters or leaves the queue
 ==============  ======================================================================
 
 The register file and the bridge's core half stay on the ungated trunk. A lane's datapath also holds on its own enable, so a gate opened for a window access changes nothing else. The output queue has its own gate so that words waiting for ``ang_ready`` keep no other logic clocked. ``apb_pclk`` clocks only the APB half of the bridge.
 
-Insertion delay must stay under 2.7 ns and skew under 0.6 ns over every sink, the twelve SRAM clock pins included, at every corner. A RAM's clock pin must not arrive later than the clock of its capture registers, since the two-port read path has under 1 ns of slack.
+Insertion delay must stay under 2.7 ns and skew under 0.6 ns over every sink, the nine SRAM clock pins of three lanes included (one per code RAM, two per history RAM), at every corner. A RAM's clock pin must not arrive later than the clock of its capture registers, since the two-port read path has under 1 ns of slack.
 
 Resets
 ~~~~~~
 
 Both resets are active low and enter as asynchronous inputs.
 
-- ``core_rst_n`` is sampled by two flops on ``core_clk``. The first blocks every RAM enable one edge before the second clears the core flops, so no RAM pin moves inside an access cycle. Release is at the second edge after the rise.
+- ``core_rst_n`` is sampled by a two-flop synchronizer on ``core_clk`` followed by a third flop. The synchronizer's output blocks every RAM enable one edge before the third flop clears the core flops, so no RAM pin moves inside an access cycle. Release is at the third edge after the rise.
 - ``apb_presetn`` clears the APB half of the bridge at once and is released through two flops on ``apb_pclk``.
 - Each domain sees the other's reset through a two-flop level synchronizer on its own clock. The APB half then completes any transfer with ``PSLVERR``. The core half finishes its current cycle and waits for the request to fall before it accepts another. After its own reset, each half waits for the other's handshake line to be low.
 - With ``scan_mode`` high the synchronizers are bypassed and the tester drives both resets.
@@ -245,10 +245,10 @@ A read at edge t is captured in registers at edge t+1 and used from there. The t
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. The eight macros take 800,554 um2. Cells after scan, the clock tree and repair are expected at 0.76 to 1.05 mm2, which gives a core of 3.0 to 3.6 mm2. The first trial uses a die of 2,160 x 1,440 um with the core inset 15 um. The outline is recomputed from the routed area at RTL freeze and then fixed.
+The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. With three lanes the six macros take 600,416 um2. The first synthesis gives 835,000 um2 of cells, and scan (about 15 um2 on each of 8,242 flops), the clock tree and repair are expected to add 15 to 30%, so cells come to about 1.0 to 1.1 mm2 and the core to 3.1 to 3.3 mm2. The first trial uses a die of 2,160 x 1,440 um with the core inset 15 um. The outline is recomputed from the routed area at RTL freeze and then fixed.
 
-- The history RAMs sit on the north and south edges, unrotated: lanes 0 and 1 north at the west and east ends (R0, pins facing south), lanes 2 and 3 south (MX, pins facing north). The gap between each pair, about 790 um, carries the APB pins (north) and the scan pins (south).
-- The code RAMs are flush with the core's west edge (lanes 0 and 2) and east edge (lanes 1 and 3), 100 um from their lane's history RAM, with pins facing that RAM's pin edge. The channel holds the lane's RAM interface and capture registers and has no blockage.
+- The history RAMs sit on the north and south edges, unrotated: lanes 0 and 1 north at the west and east ends (R0, pins facing south), lane 2 south at the west end (MX, pins facing north). The gap between the northern pair, about 790 um, carries the APB pins. The scan pins sit on the south edge east of lane 2's RAM.
+- The code RAMs are flush with the core's west edge (lanes 0 and 2) and east edge (lane 1), 100 um from their lane's history RAM, with pins facing that RAM's pin edge. The channel holds the lane's RAM interface and capture registers and has no blockage. The south-east corner holds no macro, and a fourth or fifth lane would fill it and the middle of the south edge.
 - The west edge between the code RAMs is about 530 um long. Its middle 400 um carries ``core_clk``, ``core_rst_n`` and the sample pins. The east edge's middle 400 um carries the output pins.
 - Each lane's logic fills its quadrant towards the centre, kept there by a region guide. The front end sits at the west centre, the loop unit at the centre, the normalizer at the east centre and the register file at the north centre under the APB pins.
 - Macros get a halo of at least 20 um. Their Metal1 to Metal4 blockage leaves only Metal5 above them, so no signal bus is planned over a macro.
