@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+THREADS ?= 8
+BUILD := build
+
+# A stage depends on a stamp that holds the hash of its inputs and is rewritten only when that hash changes, so a
+# stage reruns when the content of its inputs changes, not their dates.
+STAMP := scripts/stamp.sh
+
+include tools/tools.mk
+
+# IHP KIT
+IHP_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+IHP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IHP_RAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_LIBS := $(IHP_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_slow_1p08V_125C.lib)
+IHP_TECH_LEF := $(IHP_STDCELL)/lef/sg13g2_tech.lef
+IHP_LEFS := $(IHP_STDCELL)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_LAYOUT_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
+IHP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# SKY130 KIT
+SKY130_STDCELL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SKY130_RAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_LIBS := $(SKY130_STDCELL)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach ram,$(SKY130_RAMS),$(SKY130_SRAM)/lib/$(ram)_TT_1p8V_25C.lib)
+SKY130_TECH_LEF := $(SKY130_STDCELL)/techlef/sky130_fd_sc_hd__nom.tlef
+SKY130_LEFS := $(SKY130_STDCELL)/lef/sky130_fd_sc_hd.lef $(foreach ram,$(SKY130_RAMS),$(SKY130_SRAM)/lef/$(ram).lef)
+SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlclkp*
+
+# SOURCES
+IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
+SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
+
+.PHONY: all ci synth synth-sky130 place check-floorplan equivalence early FORCE
+all: ci
+
+ci: synth synth-sky130 place check-floorplan equivalence early
+
+# SYNTHESIS
+IHP_SYNTH := $(BUILD)/ihp/synth
+IHP_NETLIST := $(IHP_SYNTH)/incheon_qtr.v
+synth: $(IHP_NETLIST)
+	@grep -E "cells$$" $(IHP_SYNTH)/cells.rpt
+
+$(IHP_SYNTH)/inputs.sha256: FORCE
+	@test -n "$(IHP_RTL)" || { echo "no IHP sources"; exit 1; }
+	@$(STAMP) $@ "$(IHP_DONT_USE)" $(IHP_RTL) constraints/ihp/func.sdc tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS)
+
+$(IHP_NETLIST): $(IHP_SYNTH)/inputs.sha256
+	rm -rf $(IHP_SYNTH)/stages
+	$(call synthesize,incheon_qtr,incheon_qtr,$(IHP_SYNTH),constraints/ihp/func.sdc,$(IHP_LIBS),$(IHP_TECH_LEF),$(IHP_LEFS),$(IHP_RTL),$(IHP_DONT_USE))
+
+SKY130_SYNTH := $(BUILD)/sky130/synth
+SKY130_NETLIST := $(SKY130_SYNTH)/incheon_qtr_sky130.v
+synth-sky130: $(SKY130_NETLIST)
+	@grep -E "cells$$" $(SKY130_SYNTH)/cells.rpt
+
+$(SKY130_SYNTH)/inputs.sha256: FORCE
+	@test -n "$(SKY130_RTL)" || { echo "no sky130 sources"; exit 1; }
+	@$(STAMP) $@ "$(SKY130_DONT_USE)" $(SKY130_RTL) constraints/sky130/func.sdc tools/synth.tcl $(SKY130_LIBS) $(SKY130_LEFS)
+
+$(SKY130_NETLIST): $(SKY130_SYNTH)/inputs.sha256
+	rm -rf $(SKY130_SYNTH)/stages
+	$(call synthesize,incheon_qtr,incheon_qtr_sky130,$(SKY130_SYNTH),constraints/sky130/func.sdc,$(SKY130_LIBS),$(SKY130_TECH_LEF),$(SKY130_LEFS),$(SKY130_RTL),$(SKY130_DONT_USE))
+	python3 scripts/check_resolved.py $@ $(SKY130_LIBS)
+
+# PLACEMENT
+IHP_FLOW := $(BUILD)/ihp/flow
+IHP_RESULTS := $(IHP_FLOW)/results/ihp-sg13g2/incheon_qtr/base
+IHP_PLACE := $(BUILD)/ihp/place
+IHP_DEF := $(IHP_PLACE)/incheon_qtr.def
+IHP_PICTURE := $(IHP_PLACE)/incheon_qtr.png
+FLOW_SETTINGS := DESIGN_CONFIG=$(abspath flow/ihp/config.mk) WORK_HOME=$(abspath $(IHP_FLOW)) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(IHP_NETLIST)) QTR_PLACE_DIR=$(abspath $(IHP_PLACE))
+
+place: $(IHP_PICTURE)
+	@cat $(IHP_PLACE)/summary.txt
+
+$(IHP_PLACE)/inputs.sha256: FORCE $(IHP_NETLIST)
+	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(wildcard flow/ihp/*) constraints/ihp/func.sdc
+
+$(IHP_DEF): $(IHP_PLACE)/inputs.sha256
+	rm -rf $(IHP_FLOW) $(IHP_DEF)
+	mkdir -p $(IHP_RESULTS) $(IHP_PLACE)
+	cp $(IHP_NETLIST) $(IHP_RESULTS)/1_2_yosys.v
+	cp constraints/ihp/func.sdc $(IHP_RESULTS)/1_2_yosys.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) -o $(abspath $(IHP_RESULTS))/1_2_yosys.v \
+	  -o $(abspath $(IHP_RESULTS))/1_2_yosys.sdc place > $(IHP_PLACE)/flow.log 2>&1 \
+	  || { grep -E "Error|FLOW CHECK" $(IHP_PLACE)/flow.log | tail -40; exit 1; }
+	test -s $(IHP_DEF)
+	python3 scripts/place_summary.py $(IHP_FLOW)/reports/ihp-sg13g2/incheon_qtr/base $(IHP_FLOW)/logs/ihp-sg13g2/incheon_qtr/base $(IHP_DEF) > $(IHP_PLACE)/summary.txt
+
+$(IHP_PICTURE): $(IHP_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
+	  openroad -no_init -exit scripts/picture.tcl > $(IHP_PLACE)/picture.log 2>&1 || { tail -20 $(IHP_PLACE)/picture.log; exit 1; }
+
+check-floorplan: $(IHP_DEF)
+	PLACED_DEF=$(IHP_DEF) PLACED_LEFS="$(IHP_LAYOUT_LEFS)" FLOW_CONFIG=flow/ihp/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# EQUIVALENCE
+IHP_EQUIVALENCE := $(BUILD)/ihp/equivalence
+equivalence: $(IHP_EQUIVALENCE)/passed
+
+$(IHP_EQUIVALENCE)/inputs.sha256: FORCE $(IHP_DEF)
+	@$(STAMP) $@ "" $(IHP_RTL) $(IHP_PLACE)/incheon_qtr.v $(IHP_LIBS) tools/tools.mk
+
+$(IHP_EQUIVALENCE)/passed: $(IHP_EQUIVALENCE)/inputs.sha256
+	$(call check_equivalence,$(IHP_EQUIVALENCE)/work,incheon_qtr,$(abspath $(IHP_RTL)),$(IHP_PLACE)/incheon_qtr.v,$(IHP_LIBS),$(IHP_SYNTH)/stages)
+	touch $@
+
+# EARLY SIGN-OFF
+early: $(IHP_DEF) $(SKY130_NETLIST)
+	status=0; \
+	signoff run signoff/incheon_qtr.toml -j $(THREADS) --early $(IHP_DEF) --out $(BUILD)/signoff/incheon_qtr.early || status=1; \
+	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS) --early $(SKY130_NETLIST) --out $(BUILD)/signoff/incheon_qtr_sky130.early || status=1; \
+	exit $$status

@@ -1,0 +1,70 @@
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CODE_RAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+HISTORY_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = incheon_qtr
+export DESIGN_NICKNAME = incheon_qtr
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/ihp/func.sdc
+
+# The flow drops SDC_FILE before the clock tree step, so the hooks read the constraints under a name of their own
+export QTR_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CODE_RAM).lef $(SRAM_DIR)/lef/$(HISTORY_RAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CODE_RAM).gds $(SRAM_DIR)/gds/$(HISTORY_RAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(CODE_RAM)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(HISTORY_RAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(CODE_RAM)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(HISTORY_RAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 2250 1500
+export CORE_AREA = 15 15 2235 1485
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# MACROS AND PINS
+# The flow's macro placer finds the RAMs fixed and only adds soft blockages for its halo, which the rows already keep
+# clear, so it gets none. The keep-out is MACRO_KEEP_OUT.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_KEEP_OUT = 20
+export MACRO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/rows.tcl
+
+# SCAN AND POWER GRID
+export PRE_PDN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/regions.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.75
+
+# Timing-driven global placement stays off on this kit with scan flops; setup is repaired after detailed placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_place.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
+
+# ROUTING AND FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
