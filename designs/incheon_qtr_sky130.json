@@ -53,7 +53,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=apb",
+      "+test=backpressure",
+      "+test=disable",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

@@ -157,7 +157,9 @@ module incheon_qtr #(
   logic                 shared_clk;
   logic                 queue_clk;
 
-  assign shared_enable = (|lane_enable) | (|dump_req) | loop_busy | normalizer_busy;
+  // Every gate stays open while the core is in reset, so each gated register is clocked while its clear is held and
+  // leaves reset in its reset state even where the clear had no edge, as at power-on with the reset already low.
+  assign shared_enable = (|lane_enable) | (|dump_req) | loop_busy | normalizer_busy | !core_rst_sync_n;
 
   qtr_clock_gate u_shared_gate (
     .clk     (core_clk),
@@ -168,7 +170,7 @@ module incheon_qtr #(
 
   qtr_clock_gate u_queue_gate (
     .clk     (core_clk),
-    .enable  (queue_gate_enable),
+    .enable  (queue_gate_enable | !core_rst_sync_n),
     .scan_en (scan_en),
     .gclk    (queue_clk)
   );

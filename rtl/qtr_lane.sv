@@ -119,7 +119,7 @@ module qtr_lane #(
 
   // CLOCK GATE
   // The gate stays open while running so that the edge which sees the enable fall also stops the lane.
-  assign gate_enable = lane_enable || running || busy || code_busy || win_req || window_issued || window_accessed || win_ack;
+  assign gate_enable = lane_enable || running || busy || code_busy || win_req || window_issued || window_accessed || win_ack || !rst_n;
 
   qtr_clock_gate u_clock_gate (
     .clk     (clk),

@@ -17,10 +17,15 @@ module qtr_history_ram (
   assign read_enable = read_en && block_n && !scan_mode;
   assign write_enable = write_en && block_n && !scan_mode;
 
-  // The macro has no conflict handling, so one word must never be read and written at one edge. The check
-  // waits for the reset block to lift, since the requests are unknown until the core reset has cleared them.
+  // The macro has no conflict handling, so one word must never be read and written at one edge. The check starts
+  // once the reset block has been seen, since the requests are unknown until the core reset has cleared them.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (block_n && !scan_mode) begin
+    if (!block_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && block_n && !scan_mode) begin
       assert (!(read_en && write_en && read_addr == write_addr));
     end
   end
