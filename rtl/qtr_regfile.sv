@@ -283,6 +283,22 @@ module qtr_regfile #(
     end
   end
 
+  // Window read data is registered here before the response, since the lanes sit across the die.
+  logic        window_done;
+  logic [31:0] window_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_done <= 1'b0;
+      window_data <= '0;
+    end else begin
+      window_done <= window_ack;
+      if (window_ack) begin
+        window_data <= window_rdata;
+      end
+    end
+  end
+
   // RESPONSE
 
   logic request_error;
@@ -295,12 +311,12 @@ module qtr_regfile #(
       core_rdata <= '0;
       core_err <= 1'b0;
     end else begin
-      core_done <= (core_req && !window_hit) || window_ack;
+      core_done <= (core_req && !window_hit) || window_done;
       if (core_req && !window_hit) begin
         core_rdata <= request_error ? 32'd0 : register_rdata;
         core_err <= request_error;
-      end else if (window_ack) begin
-        core_rdata <= window_rdata;
+      end else if (window_done) begin
+        core_rdata <= window_data;
         core_err <= 1'b0;
       end
     end
