@@ -12,6 +12,10 @@ synthesize = env SYNTH_TOP='$1' SYNTH_NAME='$2' SYNTH_OUT='$(abspath $3)' SYNTH_
 # PLACE AND ROUTE
 LAYOUT_EXE = $(LAYPNR)
 
+# The tree builder spends skew on setup slack unless it is bounded. 0.3 ns leaves room under the 0.6 ns limit for
+# derates and routing.
+LAYOUT_CTS_ARGS = -max_skew 0.3
+
 # EQUIVALENCE
 # $(call check_equivalence,work folder,top,sources,netlist,libraries,synthesis stages)
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with its
@@ -40,3 +44,12 @@ check_equivalence = rm -rf $1 && mkdir -p $1/in && cp -r $6 $1/in/stages && \
     "budget_wall_s: 1800" \
     "threads: $(THREADS)" > $1/job.yaml && \
   cd $$(realpath $1) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+
+# SIMULATION OF THE OWN CHECKS
+# Kit models for the simulator: cells, and the two SRAMs with their behavioral cores
+CHECK_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_MODELS = $(foreach file,$(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_CELL_MODELS)/sg13g2_udp.v \
+  $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(CHECK_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CHECK_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,-v $(file))
+CHECK_SIM = timeout 1800 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) $(CHECK_MODELS)
