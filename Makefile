@@ -12,6 +12,7 @@ BUILD := build
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
+include checks/checks.mk
 
 # IHP KIT
 IHP_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -37,10 +38,15 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci synth synth-sky130 place check-floorplan equivalence early FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final signoff-run signoff-reference signoff FORCE
 all: ci
 
-ci: synth synth-sky130 place check-floorplan equivalence early
+ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
+
+# FUNCTION
+# The bench on the RTL and the mutants; misses listed in signoff/pending leave the verdict open, not failed
+function:
+	signoff run signoff/incheon_qtr.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # SYNTHESIS
 IHP_SYNTH := $(BUILD)/ihp/synth
@@ -76,22 +82,30 @@ IHP_RESULTS := $(IHP_FLOW)/results/ihp-sg13g2/incheon_qtr/base
 IHP_PLACE := $(BUILD)/ihp/place
 IHP_DEF := $(IHP_PLACE)/incheon_qtr.def
 IHP_PICTURE := $(IHP_PLACE)/incheon_qtr.png
+# The thread count is left out of the stamps, so a run on fewer threads rebuilds nothing
 FLOW_SETTINGS := DESIGN_CONFIG=$(abspath flow/ihp/config.mk) WORK_HOME=$(abspath $(IHP_FLOW)) \
-  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(IHP_NETLIST)) QTR_PLACE_DIR=$(abspath $(IHP_PLACE))
+STAGE_SETTINGS := $(FLOW_SETTINGS) CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
+RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREADS)
+
+# Each stage reruns when its own settings or the database before it change
+IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl
+IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
+IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES),$(wildcard flow/ihp/*))
 
 place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
 
 $(IHP_PLACE)/inputs.sha256: FORCE $(IHP_NETLIST)
-	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(wildcard flow/ihp/*) constraints/ihp/func.sdc
+	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(IHP_PLACE_FILES) constraints/ihp/func.sdc
 
 $(IHP_DEF): $(IHP_PLACE)/inputs.sha256
 	rm -rf $(IHP_FLOW) $(IHP_DEF)
 	mkdir -p $(IHP_RESULTS) $(IHP_PLACE)
 	cp $(IHP_NETLIST) $(IHP_RESULTS)/1_2_yosys.v
 	cp constraints/ihp/func.sdc $(IHP_RESULTS)/1_2_yosys.sdc
-	$(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) -o $(abspath $(IHP_RESULTS))/1_2_yosys.v \
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) NUM_CORES=$(THREADS) -o $(abspath $(IHP_RESULTS))/1_2_yosys.v \
 	  -o $(abspath $(IHP_RESULTS))/1_2_yosys.sdc place > $(IHP_PLACE)/flow.log 2>&1 \
 	  || { grep -E "Error|FLOW CHECK" $(IHP_PLACE)/flow.log | tail -40; exit 1; }
 	test -s $(IHP_DEF)
@@ -104,6 +118,92 @@ $(IHP_PICTURE): $(IHP_DEF)
 check-floorplan: $(IHP_DEF)
 	PLACED_DEF=$(IHP_DEF) PLACED_LEFS="$(IHP_LAYOUT_LEFS)" FLOW_CONFIG=flow/ihp/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# CLOCK TREE
+IHP_CTS := $(BUILD)/ihp/cts
+IHP_CTS_DB := $(IHP_RESULTS)/4_cts.odb
+IHP_REPORTS := $(IHP_FLOW)/reports/ihp-sg13g2/incheon_qtr/base
+cts: $(IHP_CTS_DB)
+	@cat $(IHP_CTS)/summary.txt
+
+$(IHP_CTS)/inputs.sha256: FORCE $(IHP_DEF)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_RESULTS)/3_place.odb $(IHP_CTS_FILES) constraints/ihp/func.sdc
+
+$(IHP_CTS_DB): $(IHP_CTS)/inputs.sha256
+	rm -f $@
+	$(RUN_FLOW) do-cts > $(IHP_CTS)/flow.log 2>&1 || { grep -E "Error|ERROR" $(IHP_CTS)/flow.log | tail -20; exit 1; }
+	python3 scripts/stage_summary.py cts $(IHP_REPORTS) $(IHP_CTS)/flow.log > $(IHP_CTS)/summary.txt
+
+# GLOBAL ROUTE
+IHP_GRT := $(BUILD)/ihp/grt
+IHP_GRT_DB := $(IHP_RESULTS)/5_1_grt.odb
+grt: $(IHP_GRT_DB)
+	@cat $(IHP_GRT)/summary.txt
+
+$(IHP_GRT)/inputs.sha256: FORCE $(IHP_CTS_DB)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_CTS_DB) flow/ihp/route.mk flow/ihp/global_route.tcl
+
+# Detailed routing is not started while a gcell edge has no free track left
+$(IHP_GRT_DB): $(IHP_GRT)/inputs.sha256
+	rm -f $@
+	$(RUN_FLOW) do-grt > $(IHP_GRT)/flow.log 2>&1 || { grep -E "Error|ERROR" $(IHP_GRT)/flow.log | tail -20; exit 1; }
+	python3 scripts/stage_summary.py grt $(IHP_REPORTS) $(IHP_GRT)/flow.log > $(IHP_GRT)/summary.txt
+
+# DETAILED ROUTE
+IHP_ROUTE := $(BUILD)/ihp/route
+IHP_ROUTE_DB := $(IHP_RESULTS)/5_route.odb
+route: $(IHP_ROUTE_DB)
+	@cat $(IHP_ROUTE)/summary.txt
+
+$(IHP_ROUTE)/inputs.sha256: FORCE $(IHP_GRT_DB)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_GRT_DB) flow/ihp/route.mk flow/ihp/fill_cells.tcl
+
+$(IHP_ROUTE_DB): $(IHP_ROUTE)/inputs.sha256
+	rm -f $@
+	$(RUN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(IHP_ROUTE)/flow.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(IHP_ROUTE)/flow.log | tail -20; exit 1; }
+	python3 scripts/stage_summary.py route $(IHP_REPORTS) $(IHP_ROUTE)/flow.log > $(IHP_ROUTE)/summary.txt
+
+# FINAL VIEWS
+# The final DEF, netlist and GDS (merged with the RAMs' GDS) come from the flow's finish stage, and the picture from
+# the DEF.
+IHP_FINAL := $(BUILD)/ihp/final
+IHP_FINAL_DEF := $(IHP_FINAL)/incheon_qtr.def
+final: $(IHP_FINAL)/incheon_qtr.png
+	@cat $(IHP_FINAL)/summary.txt
+
+$(IHP_FINAL)/inputs.sha256: FORCE $(IHP_ROUTE_DB)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ROUTE_DB)
+
+$(IHP_FINAL_DEF): $(IHP_FINAL)/inputs.sha256
+	rm -f $@
+	$(RUN_FLOW) do-finish do-gds > $(IHP_FINAL)/flow.log 2>&1 || { grep -E "Error|ERROR" $(IHP_FINAL)/flow.log | tail -20; exit 1; }
+	cp $(IHP_RESULTS)/6_final.v $(IHP_FINAL)/incheon_qtr.v
+	cp $(IHP_RESULTS)/6_final.gds $(IHP_FINAL)/incheon_qtr.gds
+	cp $(IHP_RESULTS)/6_final.def $@
+
+$(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
+	  openroad -no_init -exit scripts/picture.tcl > $(IHP_FINAL)/picture.log 2>&1 || { tail -20 $(IHP_FINAL)/picture.log; exit 1; }
+	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
+
+# SIGN-OFF
+# A whole run takes tens of minutes and much memory, so it stays out of CI
+signoff-run: $(IHP_FINAL)/incheon_qtr.png
+	signoff run signoff/incheon_qtr.toml -j $(THREADS)
+
+signoff-reference: $(SKY130_NETLIST)
+	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS)
+
+# Both levels from the committed files, then the checks of the targets that the sign-off command does not measure.
+# Every step runs, and any failure fails the target.
+signoff: $(IHP_FINAL)/incheon_qtr.png $(SKY130_NETLIST)
+	status=0; \
+	signoff run signoff/incheon_qtr.toml -j $(THREADS) || status=1; \
+	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory power-runs || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # EQUIVALENCE
 IHP_EQUIVALENCE := $(BUILD)/ihp/equivalence

@@ -24,7 +24,7 @@ set_load 0.020 [all_outputs]
 
 # CORE CLOCK PORTS
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n smp_valid smp_data[*] ang_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {smp_valid smp_data[*] ang_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {ang_valid ang_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
@@ -33,12 +33,22 @@ set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # APB CLOCK PORTS
 set apb_outside [at_mean_arrival apb_pclk]
-set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# RESETS
+# The tester drives both resets asynchronously, past the bypassed synchronizers, and each also reaches the other
+# clock's level synchronizer. They get a zero delay on their own clock and a wire bound like a crossing, as in
+# functional mode; a 10 ns budget on the core clock would be held against the 8.5 ns bound into the APB clock.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0.0 [get_ports apb_presetn]
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
+# A synchronizer takes the edge at any phase, so a hold check on the raw reset has no meaning.
+set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 
 # CLOCK CROSSINGS
 # No chain crosses the clocks, so only the functional handshake and reset levels reach the other clock, through

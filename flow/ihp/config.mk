@@ -48,7 +48,9 @@ export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/regions.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.75
+# The shared units fill the central cross between the lane regions, where every route between the lanes and the loop
+# unit passes. At 0.6 rather than 0.75 they spread far enough to leave global routing a few tracks of overflow there.
+export PLACE_DENSITY = 0.6
 
 # Timing-driven global placement stays off on this kit with scan flops; setup is repaired after detailed placement
 export GPL_TIMING_DRIVEN = 0
@@ -57,14 +59,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
 
-# CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
-
-# ROUTING AND FINISH
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL = 1
+# LATER STAGES
+# The clock tree and routing settings stand in files of their own, so that a change there reruns only the stages
+# from the clock tree on.
+include $(FLOW_CONFIG_DIR)/clock_tree.mk
+include $(FLOW_CONFIG_DIR)/route.mk

@@ -9,6 +9,16 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max -digits 3 > $reports/cts_wns.rpt
+report_tns -digits 3 > $reports/cts_tns.rpt
+report_worst_slack -min -digits 3 > $reports/cts_hold.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_paths.rpt
+source [file dirname [info script]]/clock_report.tcl

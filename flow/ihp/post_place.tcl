@@ -1,3 +1,14 @@
+# PORT NETS
+# Repair may join a load straight to a port to save a buffer's delay, and sign-off wants a buffer at every port, so
+# the ports' signal nets are kept from here on. The clock ports are left to the tree builder, and the supply nets to
+# global_connect, which leaves a kept net alone.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {core_clk apb_pclk} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  $net setDoNotTouch 1
+}
+
 # SETUP REPAIR
 # Hold waits for the clock tree, since ideal clocks give no real arrivals yet.
 estimate_parasitics -placement

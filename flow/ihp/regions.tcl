@@ -1,8 +1,10 @@
 # LANE REGIONS
 # Each lane's cells are held to its corner quadrant, lanes 0 and 1 north and lanes 0 and 2 west. The placer closes a
 # region to every other cell, so the quadrants stop short of a central cross that holds the shared units, the clock
-# gates and the port and repair buffers. The cross is as wide as still leaves each lane the rows for its cells at the
-# block's mean density; a corner without a lane goes to the shared units.
+# gates and the port and repair buffers. Each quadrant keeps rows for its lane's cells at 1.4 times the block's mean
+# density (lane_density below), which widens the cross to about 250 um. At the mean density the cross was 67 um wide
+# and every route between the lanes, the loop unit and the register file crowded into it (1,400 tracks of global
+# routing overflow there). A corner without a lane goes to the shared units.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -47,6 +49,7 @@ proc row_area_inside {block box} {
 }
 
 # CROSS WIDTH
+set lane_density 1.4
 set row_area [row_area_inside $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 set low 0
 set high [expr {min([$core dx], [$core dy]) / 2}]
@@ -54,7 +57,7 @@ while {$high - $low > $dbu} {
   set half_band [expr {($low + $high) / 2}]
   set fits 1
   dict for {lane area} $lane_areas {
-    if {[row_area_inside $block [quadrant $core $lane $half_band]] < $row_area * $area / $total_area} { set fits 0 }
+    if {[row_area_inside $block [quadrant $core $lane $half_band]] < $row_area * $area / $total_area / $lane_density} { set fits 0 }
   }
   if {$fits} { set low $half_band } else { set high $half_band }
 }

@@ -107,7 +107,16 @@ proc remove_unloaded {inst} {
 # STITCHING
 set buffer_master [$db findMaster sg13g2_buf_2]
 dict for {chain members} $chains {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Each scan input gets a buffer at its pin, since sign-off wants a buffer between every port and its logic
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_in_net_$chain]
+  [$input_buffer findITerm A] connect [$input_port getNet]
+  [$input_buffer findITerm X] connect $previous
+  set pin_box [$input_port getBBox]
+  $input_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $input_buffer setPlacementStatus PLACED
+
   foreach inst $members {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -132,48 +141,8 @@ dict for {chain members} $chains {
 }
 
 # SCAN ENABLE TREE
-# scan_en is held constant in both modes, so repair leaves its net alone. It gets a tree of buffers here, each driving
-# at most eight loads that lie close together.
-proc split_by_location {items limit} {
-  if {[llength $items] <= $limit} { return [list $items] }
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_location [lrange $sorted $half end] $limit]
-}
-
-set enable_net [[$block findBTerm scan_en] getNet]
-set enable_buffer [$db findMaster sg13g2_buf_4]
-set loads [lmap iterm [$enable_net getITerms] { list {*}[location [$iterm getInst]] $iterm }]
-set level 0
-while {[llength $loads] > 8} {
-  set next_loads {}
-  set index 0
-  foreach group [split_by_location $loads 8] {
-    set name scan_enable_buffer_${level}_$index
-    set buffer [odb::dbInst_create $block $enable_buffer $name]
-    set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $enable_net
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next_loads [list $x $y [$buffer findITerm A]]
-    incr index
-  }
-  set loads $next_loads
-  incr level
-}
-puts "Scan enable tree: $level levels"
+source [file dirname [info script]]/buffer_tree.tcl
+build_buffer_tree [[$block findBTerm scan_en] getNet] scan_enable
 
 # New buffers join the supplies
 global_connect

@@ -1,0 +1,121 @@
+# INPUTS
+CHECKS_DIR := build/checks
+CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_DEF ?= build/ihp/final/incheon_qtr.def
+CHECK_GDS ?= build/ihp/final/incheon_qtr.gds
+CHECK_NETLIST ?= build/ihp/final/incheon_qtr.v
+CHECK_PLACED_DEF ?= build/ihp/place/incheon_qtr.def
+CHECK_PLACED_NETLIST ?= build/ihp/place/incheon_qtr.v
+SIGNOFF_RUN ?= build/signoff/incheon_qtr
+POWER_IDLE_RUN ?= build/signoff/power_idle
+POWER_FULL_RUN ?= build/signoff/power_full
+CHECK_FLOW_LOG ?= build/ihp/place/flow.log
+CHECK_THREADS ?= 4
+
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CHECK_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp/shift.sdc
+
+.PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
+  check-topmetal2 check-reset-x check-reset-x-netlist check-scan check-selftest
+
+checks: check-utilization check-clock-tree check-idle-power check-grid-current check-topmetal2 check-reset-x \
+  check-reset-x-netlist check-scan
+
+# UTILIZATION
+UTILIZATION_TARGET ?= 52
+UTILIZATION_TOLERANCE ?= 2
+check-utilization:
+	mkdir -p $(CHECKS_DIR)
+	status=0; UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=$(CHECK_DEF) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	  UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) openroad -no_init -no_splash -exit checks/utilization.tcl \
+	  > $(CHECKS_DIR)/utilization.log 2>&1 || status=$$?; grep -v INFO $(CHECKS_DIR)/utilization.log; exit $$status
+
+# CLOCK INSERTION AND SKEW
+# The routed layout with the sign-off run's parasitics; the placed one, before routing, with estimates
+check-clock-tree:
+	python3 checks/clock_tree.py --def $(CHECK_DEF) --spef $(SIGNOFF_RUN)/parasitics $(CHECK_MODES) \
+	  --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree
+
+check-clock-tree-placed:
+	python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree_placed
+
+# IDLE POWER
+# The sign-off command's power check, once for each bench run, on the same layout
+power-runs:
+	signoff run signoff/incheon_qtr.toml --only power -j $(CHECK_THREADS) -D power_test=idle --out $(POWER_IDLE_RUN)
+	signoff run signoff/incheon_qtr.toml --only power -j $(CHECK_THREADS) -D power_test=workload --out $(POWER_FULL_RUN)
+
+check-idle-power:
+	python3 checks/idle_power.py $(POWER_IDLE_RUN)/report.json $(POWER_FULL_RUN)/report.json
+
+# GRID CURRENT DENSITY
+check-grid-current:
+	python3 checks/grid_current.py --def $(CHECK_DEF) --ir $(SIGNOFF_RUN)/ir --out $(CHECKS_DIR)/grid_current
+
+# TOPMETAL2
+check-topmetal2:
+	$(CHECKS_PYTHON) checks/topmetal2.py $(CHECK_GDS)
+
+# RESET SIMULATION
+# The RTL's file list is design.json's, with paths from the project's root
+check-reset-x:
+	mkdir -p $(CHECKS_DIR)/reset_x
+	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl.f
+	$(CHECK_SIM) -f $(CHECKS_DIR)/reset_x/rtl.f --top reset_x_tb > $(CHECKS_DIR)/reset_x/rtl.log 2>&1 \
+	  || { tail -30 $(CHECKS_DIR)/reset_x/rtl.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/reset_x/rtl.log
+
+check-reset-x-netlist:
+	mkdir -p $(CHECKS_DIR)/reset_x
+	$(CHECK_SIM) $(CHECK_NETLIST) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_DIR)/reset_x/netlist.log 2>&1 \
+	  || { tail -30 $(CHECKS_DIR)/reset_x/netlist.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/reset_x/netlist.log
+
+# SCAN SHIFT
+# The chains are traced in the netlist, their lengths compared with the flow's report, and then shifted through
+check-scan:
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 checks/scan_chains.py $(CHECK_NETLIST) --flow-log $(CHECK_FLOW_LOG) --plusargs $(CHECKS_DIR)/scan/chains.f
+	$(CHECK_SIM) $(CHECK_NETLIST) tests/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f --top scan_shift_tb \
+	  > $(CHECKS_DIR)/scan/shift.log 2>&1 || { tail -30 $(CHECKS_DIR)/scan/shift.log; exit 1; }
+	grep -E "^chain|passed" $(CHECKS_DIR)/scan/shift.log
+
+# SELF TEST
+# Each check must fail on its bad input, for the stated reason, and pass where a good input exists.
+SELFTEST := $(CURDIR)/$(CHECKS_DIR)/selftest
+expect_fail = { if $1 > $(SELFTEST)/$2.log 2>&1; then echo "$2: passed a bad input"; exit 1; fi; \
+  grep -q -- "$3" $(SELFTEST)/$2.log || { tail -20 $(SELFTEST)/$2.log; echo "$2: failed for another reason"; exit 1; }; \
+  echo "$2: failed as it should"; }
+expect_pass = { $1 > $(SELFTEST)/$2.log 2>&1 || { tail -20 $(SELFTEST)/$2.log; echo "$2: failed a good input"; exit 1; }; \
+  echo "$2: passed as it should"; }
+
+check-selftest: $(CHECK_PLACED_DEF)
+	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@$(call expect_fail,env UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=tests/cases/utilization_sparse.def \
+	  openroad -no_init -no_splash -exit checks/utilization.tcl,utilization_sparse,utilization: FAIL)
+	@$(call expect_pass,env UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=tests/cases/utilization_sparse.def \
+	  UTILIZATION_TARGET=38 openroad -no_init -no_splash -exit checks/utilization.tcl,utilization_sparse_target)
+	@$(call expect_fail,python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --corner slow_1p08V_125C \
+	  --out $(SELFTEST)/clock_tree,clock_tree_untreed,core_clk func slow_1p08V_125C: insertion)
+	@$(call expect_fail,python3 checks/idle_power.py tests/cases/power/idle_high.json tests/cases/power/workload.json,idle_power_high,idle power: FAIL)
+	@$(call expect_pass,python3 checks/idle_power.py tests/cases/power/idle_low.json tests/cases/power/workload.json,idle_power_low)
+	@$(call expect_fail,python3 checks/grid_current.py --def tests/cases/grid/strap.def --ir tests/cases/grid/over \
+	  --out $(SELFTEST)/grid_over,grid_current_over,FAIL VDD Metal5)
+	@$(call expect_pass,python3 checks/grid_current.py --def tests/cases/grid/strap.def --ir tests/cases/grid/within \
+	  --out $(SELFTEST)/grid_within,grid_current_within)
+	$(CHECKS_PYTHON) tests/cases/topmetal2_layouts.py $(SELFTEST)
+	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_near.gds,topmetal2_near,TM2.bR: 2 places)
+	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_apart.gds,topmetal2_apart,TM2.bR: 0 places)
+	@$(call expect_pass,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_clean.gds,topmetal2_clean)
+	mkdir -p $(SELFTEST)/fault && cp -r rtl tests $(SELFTEST)/fault/
+	patch -s -d $(SELFTEST)/fault -p1 < tests/cases/reset_x_pslverr.patch
+	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(SELFTEST)/fault/rtl.f
+	@$(call expect_fail,(cd $(SELFTEST)/fault && $(CHECK_SIM) -f rtl.f --top reset_x_tb),reset_x_pslverr,unknown control outputs)
+	python3 tests/cases/scan_crossed.py $(CHECK_PLACED_NETLIST) $(SELFTEST)/crossed.v
+	python3 checks/scan_chains.py $(CHECK_PLACED_NETLIST) --plusargs $(SELFTEST)/chains.f > $(SELFTEST)/chains.log
+	@$(call expect_fail,python3 checks/scan_chains.py $(SELFTEST)/crossed.v,scan_trace_crossed,chain 3 splits or ends)
+	@$(call expect_fail,$(CHECK_SIM) $(SELFTEST)/crossed.v tests/scan_shift_tb.sv -f $(SELFTEST)/chains.f --top scan_shift_tb,scan_shift_crossed,2 scan chains failed)
+	@echo "check-selftest: every check failed its bad input"

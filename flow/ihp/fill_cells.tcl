@@ -1,0 +1,4 @@
+# FILL CELLS
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
