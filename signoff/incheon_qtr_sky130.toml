@@ -48,12 +48,6 @@ modes = ["func"]
 from = ["u_apb_reset.u_stage2", "u_core_reset.g_third_stage.u_stage3"]
 reason = "each domain's synchronized reset reaches the other domain only through a two-flop level synchronizer on that domain's clock"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "apb_presetn"]
-reason = "scan mode bypasses the reset synchronizers and the tester holds both resets inactive while it shifts"
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
