@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 2250 1500
-export CORE_AREA = 15 15 2235 1485
+export DIE_AREA = 0 0 2220 1480
+export CORE_AREA = 15 15 2205 1465
 export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
