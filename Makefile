@@ -44,9 +44,9 @@ all: ci
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
 
 # FUNCTION
-# The bench on the RTL and the mutants; misses listed in signoff/pending leave the verdict open, not failed
+# The bench on the RTL, its coverage and the mutants; misses listed in signoff/pending leave the verdict open, not failed
 function:
-	signoff run signoff/incheon_qtr.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/incheon_qtr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # SYNTHESIS
 IHP_SYNTH := $(BUILD)/ihp/synth
@@ -186,6 +186,12 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
 	  openroad -no_init -exit scripts/picture.tcl > $(IHP_FINAL)/picture.log 2>&1 || { tail -20 $(IHP_FINAL)/picture.log; exit 1; }
 	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
+
+# README PICTURE
+# The committed picture is the final layout's, scaled down
+doc/images/incheon_qtr.png: $(IHP_FINAL)/incheon_qtr.png
+	mkdir -p $(dir $@)
+	convert $< -resize 640x $@
 
 # SIGN-OFF
 # A whole run takes tens of minutes and much memory, so it stays out of CI

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, from the requirements and the plan alone. The first review had three passes, on ordinary operation, on limits and mode changes, and on the budgets. The second worked through reset, enable and queue cases. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``). A result is entered only once the run has been made, with the commit it ran on.
+The plan was reviewed twice before design work, from the requirements and the plan alone. The first review had three passes, on ordinary operation, on limits and mode changes, and on the budgets. The second worked through reset, enable and queue cases. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``). A result is entered only once the run has been made. The bench results are from commit ``e6a5b4c``, the layout figures from the routed trial layout on the 2,250 x 1,500 um die (run record ``runs/signoff_final_layout.rst``).
 
 First review
 ------------
@@ -19,52 +19,52 @@ First review
      - Four lanes end a period together. A loop unit that holds one dump for about 21 cycles gives the fourth lane's word at about cycle 79, far past 32.
      - high
      - The front stage takes one lane every two cycles, the back stage is fed by a queue of ``NUM_LANES`` entries and the normalizer accepts one lane every two cycles. The fourth word leaves at D+24.
-     - ``test=latency`` (``FIGURE angle_latency_cycles``, at most 32)
+     - ``test=latency`` (``FIGURE angle_latency_cycles``, at most 32): passes, 22 cycles for the last of three coincident period ends
    * - 2
      - After reset every lane is disabled and its gate closed. A code write into lane 0's RAM never completes.
      - high
      - A window access opens the lane's gate for the access and its capture cycle. The datapath holds on its enable.
-     - ``test=apb``: load and read back every code RAM and a history window with all lanes disabled
+     - ``test=apb``: load and read back every code RAM and a history window with all lanes disabled; passes
    * - 3
      - A lane is disabled within 32 cycles of its period end. The shared gate closes with a word queued, or a disabled lane's dump request stays high with its clock stopped.
      - high
      - Every gate's enable includes its unit's busy state, so a gate closes only once its work has drained. The output queue has its own gate (second review, case 5).
-     - ``test=disable``: one lane and all lanes disabled in each cycle from the period end to the angle word
+     - ``test=disable``: one lane and all lanes disabled in each cycle from the period end to the angle word; passes
    * - 4
      - An asynchronous copy of one domain's reset clears the other domain between edges, so ``PREADY`` moves at an arbitrary time or a RAM address changes inside its sampling window.
      - high
      - Each domain sees the other's reset through a two-flop level synchronizer and aborts the handshake at an edge. ``PREADY`` and ``PSLVERR`` come from ``apb_pclk`` flops.
-     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: each reset in each phase of a transfer, and an access in the first cycle after it
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: each reset in each phase of a transfer, and an access in the first cycle after it; all pass
    * - 5
      - With ``ang_ready`` low for 100 cycles, a loop unit that waits on the output queue breaks the 24-cycle loop budget and must stall or overwrite a dump.
      - medium
      - A word that finds the queue full is dropped and counted, and the next queued word carries the flag. Nothing upstream waits on the queue.
-     - ``test=backpressure``: drop count, flag and ``LOOP_LATENCY``
+     - ``test=backpressure``: drop count, flag and ``LOOP_LATENCY``; passes, latency stays 23 cycles
    * - 6
      - An APB history read addresses the word that the loop unit writes on the other port in the same cycle. The kit's model returns the old word, so simulation passes where silicon may not.
      - medium
      - A history read waits while the lane writes and prefetches. The IHP wrapper asserts that the ports never address one word in one cycle.
-     - ``test=apb``: history reads aimed at the slot being written, with the wrapper's assertion live in every run
+     - ``test=apb``: history reads aimed at the slot being written, with the wrapper's assertion live in every run; passes, the assertion never fired
    * - 7
      - A soft blockage in the RAM channels pushes the capture registers to the channel mouth, and about 70 DOUT pins then exceed their 64 fF limit on paths with under 1 ns of slack.
      - medium
      - No blockage in the channels. Capture registers sit along the pin edge, each within about 100 um of its pin.
-     - placed-design check (capture register distance), slack and electrical checks
+     - placed-design check (capture register distance): farthest capture register 47 um from its pin; sign-off slack and electrical pass on the routed trial layout
    * - 8
      - With a 150 um channel only about 430 um of edge is left between the code RAMs, less than a 500 um pin band.
      - medium
      - A 100 um channel, a 15 um core inset and 400 um pin bands in about 530 um of free edge.
-     - placed-design check (pin sides and spans)
+     - placed-design check (pin sides and spans): passes
    * - 9
      - Skew and insertion counted over eight SRAM clock pins miss the second clock pin of each two-port RAM.
      - low
      - Twelve SRAM clock pins are counted.
-     - own insertion and skew script over every sink
+     - own insertion and skew script over every sink: nine SRAM clock pins counted; 2.29 ns and 0.42 ns at the slow corner on the routed trial layout
    * - 10
      - The two-port read leaves about 0.96 ns of slack, and 0.3 ns if the RAM's clock arrives 0.6 ns late.
      - medium
      - A RAM's clock pin is not later than its capture registers' clock, and the capture registers sit at the pins.
-     - slow-corner timing of each SRAM read path, reported per RAM at placement and after routing
+     - slow-corner timing of each SRAM read path per RAM: history RAMs about 1.0 ns and code RAMs 2.5 ns of slack at placement; every RAM clock arrives 0.02 to 0.28 ns before its capture registers on the routed trial layout
 
 Second review
 -------------
@@ -82,29 +82,29 @@ Second review
      - ``core_rst_n`` falls just before an edge while a lane fetches or APB writes a code word. The flops that drive the RAM clear at once, inside the RAM's setup and hold window, and can overwrite another word.
      - high
      - The core reset's assertion is synchronized too. Its first stage blocks the RAM enables one edge before its second clears the core flops. The minimum reset length allows for both.
-     - ``test=reset_core`` (code RAM contents kept through resets in mid-traffic); recovery and removal timing of the reset tree
+     - ``test=reset_core`` (code RAM contents kept through resets in mid-traffic): passes; recovery and removal pass in the sign-off timing
    * - 2
      - Lane 3 waits for its grant behind three coincident dumps and is disabled meanwhile. An arbiter that sees only enabled lanes never serves the dump, the lane's gate stays open, and the old dump corrupts the lane's next run.
      - high
      - The arbiter serves every pending dump. The lane stays busy until its dump has left the loop unit, its write-back is discarded, and a new enable waits until the lane is idle.
-     - ``test=disable``: disable while the dump waits, then re-enable and compare with a fresh start
+     - ``test=disable``: disable while the dump waits, then re-enable and compare with a fresh start; passes
    * - 3
      - The queue is full and its head is presented. A dropped word sets the flag on the presented head, so ``ang_data`` changes during a stalled transfer.
      - medium
      - The flag is stored with the next word that enters the queue. Queued words never change.
-     - ``test=backpressure``: presented words checked stable until taken, flag on the next queued word
+     - ``test=backpressure``: presented words checked stable until taken, flag on the next queued word; passes
    * - 4
      - A code-window write completes in the core, and a core reset then clears the acknowledge. The APB half returns ``PSLVERR`` although the RAM holds the new word.
      - medium
      - The interface states that such a write leaves the word old or new, and that software rewrites it after a core reset.
-     - ``test=reset_core``: both outcomes accepted, every other word checked
+     - ``test=reset_core``: both outcomes accepted, every other word checked; passes
    * - 5
      - Software disables all lanes while ``ang_ready`` is low and words wait in the queue. Counting them as busy keeps the shared gate open in standby, against the idle-power limit.
      - medium
      - The output queue has its own gate, open only while a word enters or leaves. The shared gate does not count queued words.
-     - ``test=idle`` with a full queue and ``ang_ready`` low; idle-power script
+     - ``test=idle`` with a full queue and ``ang_ready`` low: passes; idle-power script (see the README for its figure)
    * - 6
      - The history read starts at the dump request and takes eight cycles plus two of latency, so the old terms arrive after the sums need them.
      - medium
      - Each lane prefetches the old terms of its next slot during the previous code period, so they are in registers when the dump is granted. The angle budget is unchanged.
-     - ``test=workload`` (windows past 64 dumps checked bit for bit); ``test=latency``
+     - ``test=workload`` (about 97 periods a lane, windows past 64 dumps checked bit for bit): passes; ``test=latency`` passes

@@ -245,13 +245,31 @@ A read at edge t is captured in registers at edge t+1 and used from there. The t
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. With three lanes the six macros take 600,416 um2. The first synthesis gives 835,000 um2 of cells, and scan (about 15 um2 on each of 8,242 flops), the clock tree and repair are expected to add 15 to 30%, so cells come to about 1.0 to 1.1 mm2 and the core to 3.1 to 3.3 mm2. The first trial uses a die of 2,160 x 1,440 um with the core inset 15 um. The outline is recomputed from the routed area at RTL freeze and then fixed.
+The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. With three lanes the six macros take 600,416 um2. The first synthesis gave 835,000 um2 of cells, and scan (about 15 um2 on each of 8,242 flops), the clock tree and repair were expected to add 15 to 30%. The first trial die of 2,160 x 1,440 um placed at 54.4%, and a routed layout on 2,250 x 1,500 um held 1,052,118 um2 of cells (50.8%).
+
+The outline fixed at RTL freeze follows from that routed area. Cells and macros come to 1,652,534 um2, so 52% needs a core of 3,178,000 um2. A 3:2 die of width 1.5 H with the 15 um inset gives ``(1.5 H - 30) (H - 30) = 3,178,000``, so H is 1,480 um:
+
+=============  ==================  ==================
+Outline        Die                 Core
+=============  ==================  ==================
+width          2,220 um            2,190 um
+height         1,480 um            1,450 um
+area           3,285,600 um2       3,175,500 um2
+=============  ==================  ==================
 
 - The history RAMs sit on the north and south edges, unrotated: lanes 0 and 1 north at the west and east ends (R0, pins facing south), lane 2 south at the west end (MX, pins facing north). The gap between the northern pair, about 790 um, carries the APB pins. The scan pins sit on the south edge east of lane 2's RAM.
 - The code RAMs are flush with the core's west edge (lanes 0 and 2) and east edge (lane 1), 100 um from their lane's history RAM, with pins facing that RAM's pin edge. The channel holds the lane's RAM interface and capture registers and has no blockage. The south-east corner holds no macro, and a fourth or fifth lane would fill it and the middle of the south edge.
 - The west edge between the code RAMs is about 530 um long. Its middle 400 um carries ``core_clk``, ``core_rst_n`` and the sample pins. The east edge's middle 400 um carries the output pins.
 - Each lane's logic fills its quadrant towards the centre, kept there by a region guide. The front end sits at the west centre, the loop unit at the centre, the normalizer at the east centre and the register file at the north centre under the APB pins.
 - Macros get a halo of at least 20 um. Their Metal1 to Metal4 blockage leaves only Metal5 above them, so no signal bus is planned over a macro.
-- Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps with the block's supply pins. Metal5 straps cross each SRAM's Metal4 supply pins. TopMetal2 belongs to the chip and carries no shape of this block.
+- Signals route on Metal1 to Metal5. The grid uses Metal1 rails and TopMetal1 straps (5 um wide, 75.6 um pitch) with the block's supply pins. Metal5 runs parallel to the rails, so core straps on it could reach them only through via rows along their whole length, which would wall off Metal2 to Metal4. The rails therefore join TopMetal1 directly, and Metal5 carries the RAM grids, whose straps cross each SRAM's Metal4 supply pins. TopMetal2 belongs to the chip and carries no shape of this block.
+- The drop is judged with the supply fed where the chip's TopMetal2 straps are assumed to cross our TopMetal1 straps: horizontal straps every 150 um from y = 75 um, one feed point on each TopMetal1 strap of the same net.
+- The lane regions hold each lane in its quadrant during global placement and are then released, so the clock, reset and scan-enable buffers can stand near their loads. The central channel between the regions is about 250 um wide and holds the loop unit, the front end and the register file's logic.
+- The five clock gates are fixed at the die centre. The tree is built with a skew bound, and the core reset and scan enable trees are built by location with at most eight loads per buffer.
 
 The block is flat, with no hardened partitions, so flat timing is the signed-off timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e6a5b4c`` (the register file's registered window data), with three lanes and the outline above. A later RTL change needs a reason from a report, a review or a failing test.
