@@ -191,7 +191,7 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 # The committed picture is the final layout's, scaled down
 doc/images/incheon_qtr.png: $(IHP_FINAL)/incheon_qtr.png
 	mkdir -p $(dir $@)
-	convert $< -resize 640x $@
+	convert $< -resize 480x -colors 64 $@
 
 # SIGN-OFF
 # A whole run takes tens of minutes and much memory, so it stays out of CI
