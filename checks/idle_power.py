@@ -8,6 +8,13 @@ class Unreadable(Exception):
     pass
 
 
+def figure(entry):
+    """A figure as the report gives it: a number, or a table with its value."""
+    if isinstance(entry, dict):
+        entry = entry["value"]
+    return float(entry)
+
+
 def cell_power(path):
     """Standard-cell power in mW of a sign-off run's power check, and the run's input hashes."""
     try:
@@ -22,9 +29,9 @@ def cell_power(path):
         raise Unreadable(f"{path}: the power check did not pass ({power.get('status')})")
     figures = power.get("figures", {})
     try:
-        total = float(figures["power_mw"])
-        macros = float(figures.get("macro_power_mw", 0.0))
-        pads = float(figures.get("pad_power_mw", 0.0))
+        total = figure(figures["power_mw"])
+        macros = figure(figures.get("macro_power_mw", 0.0))
+        pads = figure(figures.get("pad_power_mw", 0.0))
     except (KeyError, TypeError, ValueError):
         raise Unreadable(f"{path}: no power_mw figure") from None
     return total - macros - pads, total, report.get("inputs", {})

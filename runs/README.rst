@@ -16,3 +16,73 @@ One row per run that decided something. Figures are from the run's own reports. 
      - DRC
      - Area (um2)
      - Record
+   * - first synthesis, three to five lanes
+     - ``eefa648``
+     - synthesis
+     - -1.04 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1,435,527 with RAMs
+     - ``first_synthesis.rst``
+   * - trial placement, 2,160 x 1,440 um
+     - ``fb89085``
+     - placement
+     - +0.60
+     - 0
+     - -0.50 (no tree)
+     - 0.097
+     - 
+     - 1,027,000 cells
+     - 
+   * - trial placement, 2,250 x 1,500 um
+     - ``fb89085``
+     - placement
+     - -0.14
+     - -0.69
+     - -0.44 (no tree)
+     - 0.098
+     - 
+     - 1,036,291 cells
+     - ``reset_recovery.rst``
+   * - first routed layout, whole sign-off
+     - ``eefa648``
+     - sign-off
+     - -0.645
+     - -1.03
+     - +0.05
+     - 16 tracks
+     - 0 (main decks)
+     - 
+     - ``signoff_first_layout.rst``
+   * - clock tree and congestion trials
+     - ``eefa648``
+     - global route
+     - +0.06 to +1.12
+     - 0
+     - 
+     - 3 to 1,429 tracks
+     - 
+     - 
+     - ``clock_tree_depth.rst``, ``global_route_congestion.rst``
+   * - final trial layout, 2,250 x 1,500 um, sign-off in parts
+     - ``e6a5b4c``
+     - sign-off
+     - +0.511
+     - 0
+     - +0.076
+     - 14 tracks
+     - not run
+     - 1,052,118 cells
+     - ``signoff_final_layout.rst``
+   * - frozen outline, 2,220 x 1,480 um, whole sign-off
+     - ``adb954b``
+     - sign-off
+     - -0.425
+     - -0.425
+     - +0.059
+     - 
+     - 0
+     - 1,047,696 cells
+     - ``signoff_whole.rst``
