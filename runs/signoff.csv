@@ -12,7 +12,7 @@ incheon_qtr,exceptions,16
 incheon_qtr,hold_slack_ns,0.05918
 incheon_qtr,max_delays_ns,8.5
 incheon_qtr,period_ns,8.51
-incheon_qtr,power_mw,74.9419
+incheon_qtr,power_mw,78.1441
 incheon_qtr,setup_slack_ns,-0.42523
 incheon_qtr,synth_cells,53427
 incheon_qtr,timed_endpoints,49993
