@@ -63,3 +63,10 @@ scan shift            eight chains, 1,169 or 1,170 core flops and 88 APB flops, 
 
 The first idle-power comparison failed to read the reports: its parser expected bare numbers where the sign-off
 report gives each figure as a table with its value. The parser and its test cases now read that form.
+
+The sky130 reference (commit ``fcdf1e2``, ``signoff run signoff/incheon_qtr_sky130.toml --record``) passed lock,
+design, size, bench, coverage and goals (loop latency 23, angle latency 22, one sample per cycle at 12.5 ns), and
+mutants with the bench of ``fcdf1e2``; its pending row for mutants is therefore gone. Gate-level simulation passed
+on its synthesized netlist (9 of 10 items; the tenth needs a final netlist, which the reference does not have), and
+every check that reads a layout stands as a pending row, since the reference is synthesized only. Its verdict is
+open on those rows alone once the mutant row is removed.
