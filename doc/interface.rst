@@ -61,7 +61,7 @@ When a word meets a full queue and none leaves at that edge, it is dropped and `
 APB transfers
 -------------
 
-The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 24 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. A register access takes about 7 and a window access about 9, and a history read that meets the lane's history update up to about 17. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
+The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 24 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. A register access takes about 8 and a window access about 9, and a history read that meets the lane's history update up to about 17. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
 
 ``apb_pslverr`` is high, and the transfer has no effect, for:
 

@@ -26,7 +26,7 @@ Data flow
 
 A sample enters on the west edge, is offset-corrected in ``qtr_frontend`` and reaches every lane on a registered 48-bit quadrant bus plus the 14-bit sum channel. Each lane (``qtr_lane``) mixes the quadrants and the sum channel with its carrier NCO, multiplies them by its early, prompt and late code chips and accumulates twelve coherent sums. At the end of each code period the lane copies them into dump registers and raises a dump request.
 
-``qtr_loop`` serves one dump every two cycles. Its front stage reads the dump, forms six envelopes and eight noncoherent terms, updates the lane's sliding-window sums and hands the terms to the lane for its history memory. Its back stage computes the code and carrier discriminators through an iterative divider, runs the lane's two loop filters and writes the new NCO rates back into the lane. ``qtr_normalizer`` divides the sliding sums into X and Y and queues a 64-bit word for the valid/ready output. ``qtr_regfile`` holds the control registers on ``core_clk`` and ``qtr_apb_bridge`` carries APB transfers over from ``apb_pclk``.
+``qtr_loop`` serves one dump every two cycles. Its front stage reads the dump, forms six envelopes and eight noncoherent terms, updates the lane's sliding-window sums and hands the terms to the lane for its history memory. Its back stage computes the code and carrier discriminators through an iterative divider, runs the lane's two loop filters and writes the new NCO rates back into the lane. ``qtr_normalizer`` divides the sliding sums into X and Y and queues a 64-bit word for the valid/ready output. ``qtr_regfile`` holds the control registers on ``core_clk`` and ``qtr_apb_bridge`` carries APB transfers over from ``apb_pclk``. A register access takes two ``core_clk`` cycles in the register file: the decode is registered first, and the read multiplexer, whose sources include every lane's rates from across the die, has the second cycle to itself.
 
 Arithmetic
 ----------
@@ -273,3 +273,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``e6a5b4c`` (the register file's registered window data), with three lanes and the outline above. A later RTL change needs a reason from a report, a review or a failing test.
+
+Changes since the freeze:
+
+- The register read takes two cycles (see the units above). The sign-off of the frozen outline missed setup by 0.425 ns at the slow corner on the one-cycle read, from the bridge's address through the decode and a 24-way multiplexer into the read data register.

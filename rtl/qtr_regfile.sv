@@ -84,65 +84,62 @@ module qtr_regfile #(
   assign status = 32'(running) | (32'(busy) << 8) | (32'(queue_words) << 16);
 
   // Register read and write decode
-  logic        register_hit;
-  logic        register_read_only;
-  logic [31:0] register_rdata;
-  logic        write_lane_enable;
-  logic        write_loop_ctrl;
-  logic        write_loop_gain;
-  logic        write_offset_ab;
-  logic        write_offset_cd;
-  logic        clear_drop_count;
-  logic        clear_latency;
-  logic [NUM_LANES-1:0] write_code_length;
-  logic [NUM_LANES-1:0] write_carrier_rate;
-  logic [NUM_LANES-1:0] write_code_rate;
+  localparam int CONTROL_COUNT = 9;
+  localparam int SELECT_COUNT = CONTROL_COUNT + 5 * NUM_LANES;
+
+  logic                    register_hit;
+  logic                    register_read_only;
+  logic [SELECT_COUNT-1:0] read_select;
+  logic [31:0]             read_source [SELECT_COUNT];
+  logic                    write_lane_enable;
+  logic                    write_loop_ctrl;
+  logic                    write_loop_gain;
+  logic                    write_offset_ab;
+  logic                    write_offset_cd;
+  logic                    clear_drop_count;
+  logic                    clear_latency;
+  logic [NUM_LANES-1:0]    write_code_length;
+  logic [NUM_LANES-1:0]    write_carrier_rate;
+  logic [NUM_LANES-1:0]    write_code_rate;
 
   always_comb begin
     register_hit = 1'b0;
     register_read_only = 1'b0;
-    register_rdata = '0;
+    read_select = '0;
     if (in_control) begin
-      register_hit = 1'b1;
-      case (control_index)
-        6'h00: begin
-          register_read_only = 1'b1;
-          register_rdata = {8'h51, 8'h54, 8'h01, LANE_COUNT};
-        end
-        6'h01: register_rdata = 32'(lane_enable);
-        6'h02: register_rdata = {20'b0, dump_shift, 6'b0, code_closed, carrier_closed};
-        6'h03: register_rdata = {3'b0, gains[19:15], 3'b0, gains[14:10], 3'b0, gains[9:5], 3'b0, gains[4:0]};
-        6'h04: register_rdata = {4'b0, offsets[23:12], 4'b0, offsets[11:0]};
-        6'h05: register_rdata = {4'b0, offsets[47:36], 4'b0, offsets[35:24]};
-        6'h06: begin
-          register_read_only = 1'b1;
-          register_rdata = status;
-        end
-        6'h07: register_rdata = {16'b0, drop_count};
-        6'h08: register_rdata = {16'b0, latency_last, latency_largest};
-        default: register_hit = 1'b0;
-      endcase
+      if (control_index < 6'(CONTROL_COUNT)) begin
+        register_hit = 1'b1;
+        read_select[32'(control_index)] = 1'b1;
+      end
+      register_read_only = control_index == 6'h00 || control_index == 6'h06;
     end else if (in_lane_block && lane_exists) begin
       for (int n = 0; n < NUM_LANES; n++) begin
-        if (32'(lane_index) == n) begin
+        if (32'(lane_index) == n && lane_offset < 3'd5) begin
           register_hit = 1'b1;
-          case (lane_offset)
-            3'd0: register_rdata = {19'b0, code_length[n*13 +: 13]};
-            3'd1: register_rdata = carrier_base[n*32 +: 32];
-            3'd2: register_rdata = code_base[n*32 +: 32];
-            3'd3: begin
-              register_read_only = 1'b1;
-              register_rdata = carrier_rate_now[n*32 +: 32];
-            end
-            3'd4: begin
-              register_read_only = 1'b1;
-              register_rdata = code_rate_now[n*32 +: 32];
-            end
-            default: register_hit = 1'b0;
-          endcase
+          read_select[CONTROL_COUNT + 5 * n + 32'(lane_offset)] = 1'b1;
         end
       end
+      register_read_only = lane_offset == 3'd3 || lane_offset == 3'd4;
     end
+  end
+
+  // Read sources
+  assign read_source[0] = {8'h51, 8'h54, 8'h01, LANE_COUNT};
+  assign read_source[1] = 32'(lane_enable);
+  assign read_source[2] = {20'b0, dump_shift, 6'b0, code_closed, carrier_closed};
+  assign read_source[3] = {3'b0, gains[19:15], 3'b0, gains[14:10], 3'b0, gains[9:5], 3'b0, gains[4:0]};
+  assign read_source[4] = {4'b0, offsets[23:12], 4'b0, offsets[11:0]};
+  assign read_source[5] = {4'b0, offsets[47:36], 4'b0, offsets[35:24]};
+  assign read_source[6] = status;
+  assign read_source[7] = {16'b0, drop_count};
+  assign read_source[8] = {16'b0, latency_last, latency_largest};
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane_source
+    assign read_source[CONTROL_COUNT + 5 * n] = {19'b0, code_length[n*13 +: 13]};
+    assign read_source[CONTROL_COUNT + 5 * n + 1] = carrier_base[n*32 +: 32];
+    assign read_source[CONTROL_COUNT + 5 * n + 2] = code_base[n*32 +: 32];
+    assign read_source[CONTROL_COUNT + 5 * n + 3] = carrier_rate_now[n*32 +: 32];
+    assign read_source[CONTROL_COUNT + 5 * n + 4] = code_rate_now[n*32 +: 32];
   end
 
   logic register_write;
@@ -305,16 +302,46 @@ module qtr_regfile #(
 
   assign request_error = !window_hit && (!register_hit || (core_write && register_read_only));
 
+  // A register read takes two cycles: the decode is registered first, since the read multiplexer gathers
+  // registers from across the die.
+  logic                    read_valid;
+  logic                    read_error;
+  logic [SELECT_COUNT-1:0] read_chosen;
+  logic [31:0]             read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_error <= 1'b0;
+      read_chosen <= '0;
+    end else begin
+      read_valid <= core_req && !window_hit;
+      if (core_req && !window_hit) begin
+        read_error <= request_error;
+        read_chosen <= request_error ? '0 : read_select;
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < SELECT_COUNT; i++) begin
+      if (read_chosen[i]) begin
+        read_data = read_data | read_source[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_done <= 1'b0;
       core_rdata <= '0;
       core_err <= 1'b0;
     end else begin
-      core_done <= (core_req && !window_hit) || window_done;
-      if (core_req && !window_hit) begin
-        core_rdata <= request_error ? 32'd0 : register_rdata;
-        core_err <= request_error;
+      core_done <= read_valid || window_done;
+      if (read_valid) begin
+        core_rdata <= read_data;
+        core_err <= read_error;
       end else if (window_done) begin
         core_rdata <= window_data;
         core_err <= 1'b0;
