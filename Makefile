@@ -90,7 +90,7 @@ STAGE_SETTINGS := $(FLOW_SETTINGS) CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
 RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREADS)
 
 # Each stage reruns when its own settings or the database before it change
-IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl
+IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl flow/ihp/ram_clocks.tcl
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
 IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES),$(wildcard flow/ihp/*))
 

@@ -4,21 +4,7 @@
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
-proc driven_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      set output [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
-      if {[$output getNet] ne "NULL"} { lappend loads {*}[driven_loads [$output getNet]] }
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file dirname [info script]]/ram_clocks.tcl
 
 proc tree_shape {net depth} {
   set loads 0
@@ -49,26 +35,12 @@ foreach corner {slow fast} {
 
 # RAM CLOCKS AGAINST CAPTURE REGISTERS
 set late_rams 0
-foreach ram [$block getInsts] {
-  if {[[$ram getMaster] getType] ne "BLOCK"} continue
-  foreach port {A B} {
-    set clock_pin [$ram findITerm ${port}_CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set captures {}
-    foreach iterm [$ram getITerms] {
-      if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      foreach load [driven_loads [$iterm getNet]] {
-        if {[[$load getMTerm] getName] ne "D"} continue
-        lappend captures [get_property [sta::find_pin "[[$load getInst] getName]/CLK"] arrival_max_rise]
-      }
-    }
-    if {![llength $captures]} continue
-    set ram_arrival [get_property [sta::find_pin "[$ram getName]/${port}_CLK"] arrival_max_rise]
-    set earliest [tcl::mathfunc::min {*}$captures]
-    puts $report [format "%-44s %s_CLK %.3f ns, capture registers %.3f to %.3f ns" [$ram getName] $port $ram_arrival \
-      $earliest [tcl::mathfunc::max {*}$captures]]
-    if {$ram_arrival > $earliest} { incr late_rams }
-  }
+foreach entry [ram_clock_arrivals] {
+  lassign $entry clock_pin ram_arrival earliest latest
+  set ram [$clock_pin getInst]
+  puts $report [format "%-44s %s %.3f ns, capture registers %.3f to %.3f ns" [$ram getName] [[$clock_pin getMTerm] getName] \
+    $ram_arrival $earliest $latest]
+  if {$ram_arrival > $earliest} { incr late_rams }
 }
 puts $report "RAM clocks later than a capture register: $late_rams"
 

@@ -8,6 +8,23 @@ source $::env(QTR_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# RAM CLOCKS
+# A RAM clock pin that the tree leaves later than its capture registers moves up to its leaf buffer's input net,
+# since the two-port read has under 1 ns of slack. Its address has several ns to spare.
+source [file dirname [info script]]/ram_clocks.tcl
+foreach entry [ram_clock_arrivals] {
+  lassign $entry clock_pin ram_arrival earliest
+  if {$ram_arrival <= $earliest} continue
+  set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent_loads [llength [lmap iterm [$parent getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+  if {$parent_loads >= 8} continue
+  puts "RAM clock [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName] moves from [[$clock_pin getNet] getName] to [$parent getName]"
+  $clock_pin disconnect
+  $clock_pin connect $parent
+}
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
