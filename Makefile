@@ -38,7 +38,7 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final signoff-run signoff-reference signoff FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final views signoff-run signoff-reference signoff FORCE
 all: ci
 
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
@@ -92,7 +92,8 @@ RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREAD
 # Each stage reruns when its own settings or the database before it change
 IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl flow/ihp/ram_clocks.tcl
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
-IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES),$(wildcard flow/ihp/*))
+IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl
+IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
 
 place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
@@ -186,6 +187,53 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
 	  openroad -no_init -exit scripts/picture.tcl > $(IHP_FINAL)/picture.log 2>&1 || { tail -20 $(IHP_FINAL)/picture.log; exit 1; }
 	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
+
+# HAND-OFF VIEWS
+# One session for each corner with only that corner's libraries, because a session with several corners gives the
+# fast model the slow corner's clock-to-output delays. The kit has one set of extraction rules, so capacitance is
+# scaled for the slow and fast corners by the same factors as in the sign-off timing.
+IHP_VIEWS := $(BUILD)/ihp/views
+IHP_FINAL_DB := $(IHP_RESULTS)/6_final.odb
+IHP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/ihp/config.mk)
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_RAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
+VIEW_RAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
+VIEW_RAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+VIEW_CAPACITANCE_slow_1p08V_125C := 1.12
+VIEW_CAPACITANCE_typ_1p20V_25C := 1
+VIEW_CAPACITANCE_fast_1p32V_m40C := 0.88
+view_libs = $(IHP_STDCELL)/lib/sg13g2_stdcell_$1.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_$(VIEW_RAM_CORNER_$1).lib)
+IHP_VIEW_FILES := $(IHP_VIEWS)/incheon_qtr.lef $(IHP_VIEWS)/incheon_qtr.v $(IHP_VIEWS)/incheon_qtr.gds \
+  $(foreach corner,$(VIEW_CORNERS),$(IHP_VIEWS)/incheon_qtr_$(corner).lib)
+
+views: $(IHP_VIEWS)/checked
+	@cat $<
+
+$(IHP_VIEWS)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
+	@$(STAMP) $@ "$(VIEW_CORNERS)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc
+
+$(IHP_VIEWS)/incheon_qtr.lef: $(IHP_VIEWS)/inputs.sha256
+	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
+	  > $(IHP_VIEWS)/abstract.log 2>&1 || { tail -20 $(IHP_VIEWS)/abstract.log; exit 1; }
+
+$(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/inputs.sha256
+	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_CORNER=$* VIEWS_LIBS="$(call view_libs,$*)" \
+	  VIEWS_CAPACITANCE=$(VIEW_CAPACITANCE_$*) VIEWS_RULES=$(IHP_PLATFORM)/rcx_patterns.rules VIEWS_SDC=constraints/ihp/func.sdc \
+	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/timing_model.tcl > $(IHP_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(IHP_VIEWS)/$*.log; exit 1; }
+
+$(IHP_VIEWS)/incheon_qtr.v: $(IHP_VIEWS)/inputs.sha256
+	cp $(IHP_RESULTS)/6_final.v $@
+
+$(IHP_VIEWS)/incheon_qtr.gds: $(IHP_VIEWS)/inputs.sha256
+	cp $(IHP_RESULTS)/6_final.gds $@
+
+# The test controls are held by case analysis, and the resets have no hold check
+$(IHP_VIEWS)/checked: $(IHP_VIEW_FILES) checks/views.py
+	python3 checks/views.py --top incheon_qtr --netlist $(IHP_VIEWS)/incheon_qtr.v --lef $(IHP_VIEWS)/incheon_qtr.lef \
+	  --die $(IHP_DIE_AREA) --slow $(IHP_VIEWS)/incheon_qtr_slow_1p08V_125C.lib --typical $(IHP_VIEWS)/incheon_qtr_typ_1p20V_25C.lib \
+	  --fast $(IHP_VIEWS)/incheon_qtr_fast_1p32V_m40C.lib \
+	  --clock core_clk --held scan_en scan_mode --no-hold core_rst_n apb_presetn > $@ || { cat $@; exit 1; }
 
 # README PICTURE
 # The committed picture is the final layout's, scaled down

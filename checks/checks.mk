@@ -92,6 +92,9 @@ expect_fail = { if $1 > $(SELFTEST)/$2.log 2>&1; then echo "$2: passed a bad inp
 expect_pass = { $1 > $(SELFTEST)/$2.log 2>&1 || { tail -20 $(SELFTEST)/$2.log; echo "$2: failed a good input"; exit 1; }; \
   echo "$2: passed as it should"; }
 
+check_views = python3 checks/views.py --top block --netlist $(SELFTEST)/views/block.v --lef $(SELFTEST)/views/block.lef \
+  --die 0 0 20 10 --slow $(SELFTEST)/views/slow.lib --typical $(SELFTEST)/views/typical.lib --fast $(SELFTEST)/views/$1.lib --clock clk
+
 check-selftest: $(CHECK_PLACED_DEF)
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(call expect_fail,env UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=tests/cases/utilization_sparse.def \
@@ -110,6 +113,10 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_near.gds,topmetal2_near,TM2.bR: 2 places)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_apart.gds,topmetal2_apart,TM2.bR: 0 places)
 	@$(call expect_pass,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_clean.gds,topmetal2_clean)
+	python3 tests/cases/views_block.py $(SELFTEST)/views
+	@$(call expect_pass,$(call check_views,fast),views_block)
+	@$(call expect_fail,$(call check_views,fast_without_q),views_without_port,fast Liberty lacks 1 ports)
+	@$(call expect_fail,$(call check_views,fast_slower),views_fast_slower,not faster at the fast corner)
 	mkdir -p $(SELFTEST)/fault && cp -r rtl tests $(SELFTEST)/fault/
 	patch -s -d $(SELFTEST)/fault -p1 < tests/cases/reset_x_pslverr.patch
 	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(SELFTEST)/fault/rtl.f

@@ -52,4 +52,71 @@ Full scan with eight chains: chains 0 to 6 hold the ``core_clk`` flops (1,165 or
 Hand-off views
 --------------
 
-``make final`` builds the GDS (SRAM layouts merged), the final netlist and the DEF under ``build/ihp/final``, and the sign-off run writes the extracted SPEF of each corner. The block's LEF abstract and Liberty timing model are not built yet.
+``make views`` writes the views of the routed block into ``build/ihp/views``. It reads the final database of ``make final`` and ends with its own check of the files.
+
+=====================================  ====================================================================
+File                                   Contents
+=====================================  ====================================================================
+``incheon_qtr.lef``                    abstract: pins, the 2,220 x 1,480 um outline, and every layer that
+                                       the block uses (Metal1 to TopMetal1) blocked over the whole die
+``incheon_qtr.gds``                    layout with the SRAM layouts merged, as the flow writes it
+``incheon_qtr.v``                      final netlist, as the flow writes it
+``incheon_qtr_CORNER.lib``             timing model, one cell ``incheon_qtr``, library ``incheon_qtr_CORNER``
+``incheon_qtr_CORNER.spef``            parasitics extracted for that corner
+``incheon_qtr_CORNER.sdc``             functional constraints as that corner's session read them
+=====================================  ====================================================================
+
+The three corners are those of the PDK's libraries. The SRAMs have no fast view at -40 C, so their -55 C view is used.
+
+================  ===========================  ===========================  ===================
+CORNER            Cell library                 SRAM library                 Capacitance factor
+================  ===========================  ===========================  ===================
+slow_1p08V_125C   slow_1p08V_125C              slow_1p08V_125C              1.12
+typ_1p20V_25C     typ_1p20V_25C                typ_1p20V_25C                1.00
+fast_1p32V_m40C   fast_1p32V_m40C              fast_1p32V_m55C              0.88
+================  ===========================  ===========================  ===================
+
+How they are made
+~~~~~~~~~~~~~~~~~
+
+The abstract comes from ``flow/ihp/abstract.tcl`` and each corner from ``flow/ihp/timing_model.tcl``, both run by the router. We run every corner in a session of its own with only that corner's libraries loaded, because with several corners in one session the fast model can take the slow corner's clock-to-output delays and hide hold misses at the top.
+
+In each session the routed database is extracted with the platform's rules and written as SPEF, which is then read back for timing. The kit has a single set of extraction rules, so the capacitance unit of the SPEF is scaled by the factor above, as the sign-off timing does for its maximum and minimum RC. Resistance is left nominal.
+
+The constraints are ``constraints/ihp/func.sdc``, read after the clock tree is marked as built, so port budgets count from the mean clock arrival at the registers as in sign-off. The session reads them without their ``set_driving_cell`` line. With the driver in, every arc of the model would include the ``sg13g2_buf_4`` at the port, and the chip's own drivers would then be counted twice. The committed file itself is unchanged, so sign-off and the flow read the driver.
+
+Model contents
+~~~~~~~~~~~~~~
+
+* Every data input has a setup and a hold arc, and every output a clock-to-output arc, on its interface clock.
+* ``core_rst_n`` and ``apb_presetn`` have a setup arc only, because their hold check is false.
+* ``scan_en`` and ``scan_mode`` have no arcs, because they are held low by case analysis in functional mode. Scan shift is not modelled.
+* ``apb_paddr[1:0]`` have no arcs because no logic reads them, and ``ang_data[63]`` is marked as a constant 0.
+* Path exceptions with ``-to`` are left out of the model. In the functional constraints these are only the bounds on the crossings between ``core_clk`` and ``apb_pclk`` inside the block, so no port arc changes.
+
+Check
+~~~~~
+
+``checks/views.py`` fails with a one-line reason unless all of the following hold:
+
+* the LEF pins equal the netlist ports in name and direction, and the LEF size equals the die in ``flow/ihp/config.mk``
+* each Liberty file has exactly one cell with every port in the netlist's direction
+* the arcs listed above are present in every corner
+* every ``core_clk`` clock-to-output delay is smaller at the fast corner than at the slow one
+
+``make check-selftest`` runs it on a small generated block, once good, once with a port missing from the fast model and once with the fast corner slower than the slow one.
+
+Trial run
+~~~~~~~~~
+
+On the routed database of the frozen outline the target took about 40 s on four threads. The worst slacks are from each corner's session with the views' constraints, and the delays are the largest ``core_clk`` clock-to-output values of each model.
+
+================  ==================  =================  =============================
+Corner            Setup slack (ns)    Hold slack (ns)    Clock-to-output, max (ns)
+================  ==================  =================  =============================
+slow_1p08V_125C   -0.551              0.053              5.099
+typ_1p20V_25C     2.545               0.021              3.254
+fast_1p32V_m40C   3.356               0.006              2.154
+================  ==================  =================  =============================
+
+The slow corner misses setup, as the pending list records for sign-off, and the slow model carries that miss. We have not compared the slack or the SPEF files with a sign-off run on the same database, and no top level has read the views yet.
