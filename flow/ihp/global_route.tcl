@@ -6,3 +6,9 @@ set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# REPAIR MARGIN
+# Sign-off extracts 12 % more capacitance at the slow corner than the flow estimates, which left one repair buffer
+# 9 fF over its 300 fF limit. The repair after global routing keeps 15 % in hand. It is set here rather than in the
+# settings so that placement, which reads them too, is unchanged.
+set ::env(CAP_MARGIN) 15
