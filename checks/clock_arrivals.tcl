@@ -42,5 +42,13 @@ foreach pin [lsort -unique $sinks] {
     puts $out [join [list sink $name $macro $clock [get_property $pin arrival_max_rise]] \t]
   }
 }
+
+# RAM READS
+# Worst setup slack of the paths that each SRAM launches, for the read path report
+foreach macro [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+  set paths [find_timing_paths -from $macro -path_delay max]
+  set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
+  puts $out [join [list read [get_full_name $macro] - - $slack] \t]
+}
 puts $out done
 close $out

@@ -86,6 +86,7 @@ def main():
                 jobs[mode, corner] = pool.submit(session, args.layout, args.spef, mode, sdc, corner, folder, args.timeout)
 
     faults = []
+    reads = []
     print(f"{'clock':10} {'mode':6} {'corner':16} {'sinks':>6} {'SRAM':>4} {'insertion':>10} {'skew':>7} {'flops':>7}  latest sink / earliest sink")
     for (mode, corner), job in jobs.items():
         result = job.result()
@@ -95,8 +96,11 @@ def main():
         arrivals = {}
         for line in result:
             fields = line.split("\t")
-            if len(fields) != 5 or fields[0] != "sink":
+            if len(fields) != 5 or fields[0] not in ("sink", "read"):
                 faults.append(f"{mode} {corner}: unread line '{line}'")
+                continue
+            if fields[0] == "read":
+                reads.append(f"{mode:6} {corner:16} {fields[4]:>8}  {fields[1]}")
                 continue
             _, pin, macro, clock, arrival = fields
             if clock == "-":
@@ -124,6 +128,11 @@ def main():
                 faults.append(f"{clock} {mode} {corner}: insertion {insertion:.3f} ns is over {args.insertion} ns")
             if skew > args.skew:
                 faults.append(f"{clock} {mode} {corner}: skew {skew:.3f} ns is over {args.skew} ns")
+
+    # Sign-off judges these paths; the report shows the margin of each RAM
+    print(f"\nSRAM read paths, worst setup slack (ns)\n{'mode':6} {'corner':16} {'slack':>8}  SRAM")
+    for read in reads:
+        print(read)
 
     for fault in faults:
         print(f"FAIL {fault}")
