@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, from the requirements and the plan alone. The first review had three passes, on ordinary operation, on limits and mode changes, and on the budgets. The second worked through reset, enable and queue cases. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``). A result is entered only once the run has been made. The bench results are from commit ``e6a5b4c``, the layout figures from the routed trial layout on the 2,250 x 1,500 um die (run record ``runs/signoff_final_layout.rst``).
+The plan was reviewed twice before design work, from the requirements and the plan alone. The first review had three passes, on ordinary operation, on limits and mode changes, and on the budgets. The second worked through reset, enable and queue cases. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``). A result is entered only once the run has been made. The bench results are from commit ``e6a5b4c`` and hold at ``98a5d54``, where all nine runs pass again. The clock and RAM read figures of findings 9 and 10 are from the signed-off layout of ``98a5d54`` (run record ``runs/signoff_pass.rst``), and the other layout figures from the routed trial layout on the 2,250 x 1,500 um die (run record ``runs/signoff_final_layout.rst``).
 
 First review
 ------------
@@ -59,12 +59,12 @@ First review
      - Skew and insertion counted over eight SRAM clock pins miss the second clock pin of each two-port RAM.
      - low
      - Twelve SRAM clock pins are counted.
-     - own insertion and skew script over every sink: nine SRAM clock pins counted; 2.29 ns and 0.42 ns at the slow corner on the routed trial layout
+     - own insertion and skew script over every sink: nine SRAM clock pins counted; 1.97 ns and 0.19 ns at the slow corner on the signed-off layout (``98a5d54``), passes
    * - 10
      - The two-port read leaves about 0.96 ns of slack, and 0.3 ns if the RAM's clock arrives 0.6 ns late.
      - medium
      - A RAM's clock pin is not later than its capture registers' clock, and the capture registers sit at the pins.
-     - slow-corner timing of each SRAM read path per RAM: history RAMs about 1.0 ns and code RAMs 2.5 ns of slack at placement; every RAM clock arrives 0.02 to 0.28 ns before its capture registers on the routed trial layout
+     - slow-corner setup slack of each SRAM read path on the signed-off layout (``98a5d54``, sign-off's parasitics, own clock tree script): history RAMs 1.01 to 1.09 ns, code RAMs 2.53 to 2.56 ns; every RAM read clock arrives 0.12 to 0.13 ns before its capture registers, which the clock tree stage now enforces
 
 Second review
 -------------

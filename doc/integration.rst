@@ -29,15 +29,17 @@ Clocks and timing
 
 ``core_clk`` (8.51 ns) and ``apb_pclk`` (20 ns) are asynchronous, and both run at 40 ns in scan shift. Port budgets count from the mean clock arrival at the registers, because neighbours are balanced to this block's insertion delay. The constraints are ``constraints/ihp/func.sdc`` and ``constraints/ihp/shift.sdc``.
 
-The figures below are from the routed trial layout on the 2,250 x 1,500 um die (run record ``runs/signoff_final_layout.rst``), over every sink including the SRAM clock pins, with 5% derates:
+The figures below are from the signed-off layout of commit ``98a5d54`` (run record ``runs/signoff_pass.rst``), read with the sign-off run's parasitics over every sink including the SRAM clock pins, with 5% derates:
 
 ==========  ======  ================  ==========
 Clock       Corner  Insertion (ns)    Skew (ns)
 ==========  ======  ================  ==========
-core_clk    slow    2.29              0.42
-core_clk    fast    0.94              0.17
-apb_pclk    slow    0.43              0.01
+core_clk    slow    1.97              0.19
+core_clk    fast    0.87              0.08
+apb_pclk    slow    0.51              0.01
 ==========  ======  ================  ==========
+
+Sign-off's own figures on that layout are a mean register arrival of 1.81 ns for ``core_clk`` and 0.48 ns for ``apb_pclk`` at the slow corner, and a register skew of 0.11 ns. Each RAM's read clock arrives 0.12 to 0.13 ns before its capture registers, so the read paths keep 1.01 to 1.09 ns (history RAMs) and 2.53 to 2.56 ns (code RAMs) of setup slack at the slow corner.
 
 Resets
 ------
@@ -47,7 +49,7 @@ Both resets are active low and asynchronous at the pins. Each must stay low for 
 Test
 ----
 
-Full scan with eight chains: chains 0 to 6 hold the ``core_clk`` flops (1,165 or 1,164 each) and chain 7 the 88 ``apb_pclk`` flops, ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the reset synchronizers and holds the RAM enables off. ``scan_en`` is the clock gates' test enable.
+Full scan with eight chains: chains 0 to 6 hold the ``core_clk`` flops (1,173 or 1,174 each) and chain 7 the 88 ``apb_pclk`` flops, ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the reset synchronizers and holds the RAM enables off. ``scan_en`` is the clock gates' test enable.
 
 Hand-off views
 --------------
@@ -106,17 +108,17 @@ Check
 
 ``make check-selftest`` runs it on a small generated block, once good, once with a port missing from the fast model and once with the fast corner slower than the slow one.
 
-Trial run
-~~~~~~~~~
+Figures
+~~~~~~~
 
-On the routed database of the frozen outline the target took about 40 s on four threads. The worst slacks are from each corner's session with the views' constraints, and the delays are the largest ``core_clk`` clock-to-output values of each model.
+On the routed database of commit ``98a5d54`` the target took under two minutes on two threads. The worst slacks are from each corner's session with the views' constraints, and the delays are the largest ``core_clk`` clock-to-output values of each model.
 
 ================  ==================  =================  =============================
 Corner            Setup slack (ns)    Hold slack (ns)    Clock-to-output, max (ns)
 ================  ==================  =================  =============================
-slow_1p08V_125C   -0.551              0.053              5.099
-typ_1p20V_25C     2.545               0.021              3.254
-fast_1p32V_m40C   3.356               0.006              2.154
+slow_1p08V_125C   +0.084              +0.203             4.573
+typ_1p20V_25C     +2.827              +0.111             2.906
+fast_1p32V_m40C   +3.532              +0.055             1.917
 ================  ==================  =================  =============================
 
-The slow corner misses setup, as the pending list records for sign-off, and the slow model carries that miss. We have not compared the slack or the SPEF files with a sign-off run on the same database, and no top level has read the views yet.
+The slow session's setup slack (+0.084 ns) reads lower than sign-off's on the same layout (+0.379 ns), and we have not traced the difference, so the slow model may be pessimistic for setup at the top. We have not compared the SPEF files with sign-off's, and no top level has read the views yet.

@@ -86,3 +86,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,047,696 cells
      - ``signoff_whole.rst``
+   * - two-cycle register read, whole sign-off
+     - ``546f055``
+     - sign-off
+     - +0.478
+     - 0
+     - +0.061
+     - 7 tracks
+     - 0
+     - 1,052,400 cells
+     - ``signoff_pass.rst``
+   * - 30% capacitance margin, whole sign-off (PASS)
+     - ``98a5d54``
+     - sign-off
+     - +0.379
+     - 0
+     - +0.068
+     - 7 tracks
+     - 0
+     - 1,052,675 cells
+     - ``signoff_pass.rst``

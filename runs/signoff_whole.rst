@@ -3,7 +3,7 @@ Whole sign-off of the frozen outline
 
 The layout of commit ``adb954b`` (RTL of ``e6a5b4c``, die 2,220 x 1,480 um) was built from a clean checkout with
 ``make THREADS=6 final`` and signed off with ``signoff run signoff/incheon_qtr.toml --record`` (23 minutes on 8
-threads). The figures are in ``runs/signoff.csv``.
+threads). Its figures stood in ``runs/signoff.csv`` until the run of ``signoff_pass.rst`` replaced them.
 
 ::
 

@@ -8,38 +8,36 @@ The picture is the final layout's (`make doc/images/incheon_qtr.png` scales it f
 
 ## Status
 
-The block is **not signed off**. RTL is frozen at `e6a5b4c` with `NUM_LANES = 3` (the lane count nearest the planned 32,000 cells at the first synthesis) and the outline fixed at 2,220 x 1,480 um.
+The IHP block is **signed off**: the whole sign-off run of the layout of commit `98a5d54` ends in `SIGNOFF PASS incheon_qtr` (29 checks passed, none open), and every one of the project's own checks passes on that layout. RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` (the lane count nearest the planned 32,000 cells at the first synthesis) and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`). The sky130 reference is synthesized only, and its run is open on the rows that need a layout.
 
 Closed:
-- Full-size RTL, reference model and self-checking bench (nine runs, every angle word checked bit for bit); the bench passes on the RTL at both kits' periods.
+- Full-size RTL, reference model and self-checking bench (nine runs, every angle word checked bit for bit); the bench passes on the RTL at both kits' periods and on the synthesized and final IHP netlists.
 - The IHP flow from synthesis to a routed, filled and merged GDS on the designed floorplan, with scan, the clock tree and the reset and scan-enable trees.
-- The sky130 reference maps with no unresolved instance, its constraints pass the early check, and the bench passes on its synthesized netlist.
+- The whole sign-off of the `98a5d54` layout passed setup (+0.379 ns, slow), hold (+0.068 ns, fast), both modes, DRC (0), LVS, routing, antennas, the grid, static IR drop (0.083%), power, clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (99.8% of lines, 98.5% of branches), mutants (96.7%, control 100%) and the goals. Record: [runs/signoff_pass.rst](runs/signoff_pass.rst), figures in `runs/signoff.csv`.
+- The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2, the four-state reset simulation on the RTL and the final netlist, and the scan shift through all eight chains.
+- Hand-off views (`make views`): abstract LEF, a Liberty model, SPEF and constraints for each corner, written one corner per session and checked by `checks/views.py` ([doc/integration.rst](doc/integration.rst)).
+- The sky130 reference (commit `98a5d54`) maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants and the goals, and its constraints pass the early check.
 
-- The whole sign-off run of the frozen outline (commit `adb954b`) passed DRC, LVS, routing, antennas, the grid, static IR drop, power, clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, coverage (99.6% of lines, 97.8% of branches), mutants (96.7%, control 90%) and the goals. The project's own checks all pass on that layout: utilization, insertion and skew, idle power, grid current, TopMetal2, the four-state reset simulation and the scan shift through all eight chains.
-
-Open (each in [signoff/pending](signoff/pending) with its figure, or below):
-- Setup at the slow corner misses by 0.425 ns on one register read path of the frozen outline. The planned fix is a two-cycle register read in the register file.
-- The gate-level reset runs failed in that sign-off run because the bench took a never-written memory word as zero. The bench now writes the word first (`e4c5ead`) and passes on the synthesized netlist; the final netlist has not been simulated again.
-- The block's LEF abstract and Liberty timing model are not built yet.
-- The sky130 reference has no layout, so its layout checks stand as pending rows.
+Open (each in [signoff/pending](signoff/pending) with its reason, or below):
+- The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows.
 - The locked planned size (64,000 cells) is twice the specification's 32,000.
-
-The whole sign-off record is [runs/signoff_whole.rst](runs/signoff_whole.rst), with its figures in `runs/signoff.csv`.
+- One mutant survives (`u_frontend.input_valid` never reset). By reasoning it cannot be seen at the ports, which no proof or test backs, and no test was added.
+- No top level has read the hand-off views yet, and their own slack sessions were not compared with sign-off's.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8.51 ns | -0.425 ns on one register read path (pending) | whole sign-off, `adb954b` |
-| hold, fast corner | 0 ns | +0.059 ns | whole sign-off, `adb954b` |
-| cells | about 32,000 | 53,486 at synthesis (three lanes) | first synthesis, `eefa648` |
-| samples per cycle | at least 1.0 | 1.0 | bench, `adb954b` |
-| dump to new rates | at most 24 cycles | 23 | bench (`LOOP_LATENCY`), `adb954b` |
-| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | bench, `adb954b` |
-| utilization | 52% | 52.0% (2,220 x 1,480 um die) | whole sign-off, `adb954b` |
-| clock insertion / skew | 2.7 ns / 0.6 ns | 2.50 ns / 0.29 ns (slow), 1.03 ns / 0.12 ns (fast), every sink and the nine SRAM clock pins | own check, `adb954b` |
-| idle over full-load power | at most 15% | 5.5% (4.17 mW against 75.5 mW of standard cells) | own check, `e4c5ead` on the `adb954b` layout |
-| static IR drop | at most 3% per rail | 0.063% (0.76 mV) | whole sign-off, `adb954b` |
+| core clock, slow corner | 8.51 ns | +0.379 ns setup slack (func), +1.093 ns (shift) | whole sign-off, `98a5d54` |
+| hold, every corner | 0 ns | +0.068 ns (fast) | whole sign-off, `98a5d54` |
+| cells | about 32,000 | 53,478 at synthesis (three lanes) | whole sign-off, `98a5d54` |
+| samples per cycle | at least 1.0 | 1.0 | bench, `98a5d54` |
+| dump to new rates | at most 24 cycles | 23 | bench (`LOOP_LATENCY`), `98a5d54` |
+| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | bench, `98a5d54` |
+| utilization | 52% | 52.16% (2,220 x 1,480 um die) | whole sign-off and own check, `98a5d54` |
+| clock insertion / skew | 2.7 ns / 0.6 ns | 1.97 ns / 0.19 ns (slow), 0.87 ns / 0.08 ns (fast), every sink and the nine SRAM clock pins | own check on the `98a5d54` layout |
+| idle over full-load power | at most 15% | 6.55% (5.10 mW against 77.87 mW of standard cells) | own check on the `98a5d54` layout |
+| static IR drop | at most 3% per rail | 0.083% (0.99 mV) | whole sign-off, `98a5d54` |
 
 ## Building
 
@@ -50,6 +48,7 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 | `make ci` | bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both levels; four-state reset simulation |
 | `make final` | IHP layout through clock tree, routing, fill and GDS |
 | `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulation, scan shift) |
+| `make views` | the block's hand-off views for chip integration, from the final layout |
 
 Test command (what CI runs):
 
