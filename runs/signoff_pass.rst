@@ -91,5 +91,12 @@ The one surviving mutant (``u_frontend.input_valid is never reset``) is listed, 
 After a reset every lane is disabled and no sample reaches a lane. By this reasoning, which no proof or test backs, no
 input sequence can show the change, and no test was added for it.
 
+A second checkout built the same commits from synthesis on the same eight threads and wrote a final DEF identical to
+the signed-off one, byte for byte, and the hand-off views of ``make views`` were made from it.
+
+The sky130 reference had its whole run at ``98a5d54`` too (``signoff run signoff/incheon_qtr_sky130.toml -j 6
+--record``): lock, design, size, bench, coverage, mutants and the goals pass, and its verdict is open only on the
+pending rows of checks that need a layout or a final netlist, which the reference does not have.
+
 Not run in these records: the kit's extra DRC rules (left out of the configuration for a design of this size) and
 density, which chip integration fills.
