@@ -22,7 +22,8 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows.
 - The locked planned size (64,000 cells) is twice the specification's 32,000.
 - One mutant survives (`u_frontend.input_valid` never reset). By reasoning it cannot be seen at the ports, which no proof or test backs, and no test was added.
-- No top level has read the hand-off views yet, and their own slack sessions were not compared with sign-off's.
+- Coverage passes, but a few branches have no directed test: full-scale quotients in the loop unit and normalizer, lock-term saturation, the code-rate clamp at 0, a latency clear that meets an update, and the APB bridge's idle branch.
+- No top level has read the hand-off views yet, and their slow-corner setup slack (+0.084 ns) reads lower than sign-off's (+0.379 ns) for a reason not yet traced.
 
 ## Targets
 
