@@ -19,7 +19,27 @@ window             64         code periods in each sliding-window sum
 queue depth        NUM_LANES  angle words held for the output
 =================  =========  =====================================================
 
-``NUM_LANES`` was set from the first synthesis, with the IHP slow library, no wire-load model and every register kept: 53,486 cells with three lanes, 67,760 with four and 82,526 with five (run record ``runs/first_synthesis.rst``). Three lanes come nearest the planned 32,000 cells, so the block tracks three beacons. The cells are about twice the plan's estimate per unit, mostly because every IHP flop with an enable needs a multiplexer and the sliding sums, integrators and rate registers are kept per lane.
+``NUM_LANES`` was set from the first synthesis, with the IHP slow library, no wire-load model and every register kept: 53,486 cells with three lanes, 67,760 with four and 82,526 with five (run record ``runs/first_synthesis.rst``). Three lanes come nearest the planned 32,000 cells, so the block tracks three beacons.
+
+Planned size
+------------
+
+The architecture planned about 34,000 cells for four lanes (6,000 per lane and about 10,000 for the shared units), which the specification gives as about 32,000. With three lanes that plan comes to about 28,000. The first synthesis showed the estimate to be low for every unit, so the planned size is corrected to 53,486 cells with three lanes, the first synthesis's count. Nothing was padded or cut to reach either figure. The table counts the cells of the synthesized netlist of commit ``98a5d54`` by instance name. The RTL change after the freeze changed the total by eight cells.
+
+======================  =======  ============  ===========================================================================
+Unit                    Plan     ``98a5d54``   Cause of the difference
+======================  =======  ============  ===========================================================================
+``qtr_lane`` (each)     6,000    10,450        1,629 flops, each with a hold multiplexer in front, ten multipliers (about 2,700 cells) and twelve accumulators (about 1,900)
+``qtr_loop``            6,000    13,068        2,371 flops, among them the per-lane sliding sums (576), integrators and rates, and two iterative dividers
+``qtr_normalizer``      2,000    4,658         one X and one Y divider (26-bit remainders) for each lane rather than one shared pipeline, and a queue of NUM_LANES 63-bit words
+``qtr_regfile`` and     1,500    2,805         per-lane rate, code length and status registers and the 24-way read multiplexer
+``qtr_apb_bridge``
+``qtr_frontend``        600      585
+top level               none     1,004         reset synchronizers, clock gates and the glue between units
+total, three lanes      28,000   53,478        the first synthesis counted 53,486
+======================  =======  ============  ===========================================================================
+
+The main cause is the library. No IHP flop has an enable, so every register that holds its value needs a multiplexer in front of it, and every flop carries a reset pin. The second cause is that the architecture counted the per-lane state of the shared units (sliding sums, integrators, rates and dividers) once rather than once per lane.
 
 Data flow
 ---------
@@ -94,15 +114,15 @@ The loop unit scales each dump word to 16 bits: ``v = sat_16(dump >>> DUMP_SHIFT
 
 which is unsigned and below 45,057. With ``ip = v0 + v1 + v2 + v3`` and ``qp = v4 + v5 + v6 + v7`` (18 bits each), the eight terms of a dump are:
 
-====  =========================================  ==========
-Term  Value                                      Type
-====  =========================================  ==========
-0..3  ``env(v_i, v_(i+4))``, quadrants A..D      unsigned 16
-4     ``env(v8, v9)``, early                     unsigned 16
-5     ``env(v10, v11)``, late                    unsigned 16
-6     ``(t0 + t1 + t2 + t3) >> 2``, prompt power  unsigned 16
-7     ``sat_16((|ip| - |qp|) >>> 2)``, lock term  signed 16
-====  =========================================  ==========
+====  ============================================  ===========
+Term  Value                                         Type
+====  ============================================  ===========
+0..3  ``env(v_i, v_(i+4))``, quadrants A..D         unsigned 16
+4     ``env(v8, v9)``, early                        unsigned 16
+5     ``env(v10, v11)``, late                       unsigned 16
+6     ``(t0 + t1 + t2 + t3) >> 2``, prompt power    unsigned 16
+7     ``sat_16((|ip| - |qp|) >>> 2)``, lock term    signed 16
+====  ============================================  ===========
 
 Discriminators and loop filters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,18 +177,18 @@ Dump to new rates
 
 D is the edge at which a lane's dump registers load and its request rises. Without contention:
 
-=========  =====  =============================================
-Step       Edge   Note
-=========  =====  =============================================
-arbitrate  D+1    grant G registered
-dump read  D+3    two halves, at G+1 and G+2
-envelopes  D+5    three envelope units, one half a cycle
-queue      D+6    terms and sums done; back-stage entry written
-divide     D+17   entry taken at D+7, quotients at D+17
-filter     D+20   three stages
-write-back D+22   a register at each end of the wire
-apply      D+23   the lane's rate registers load
-=========  =====  =============================================
+==========  =====  =============================================
+Step        Edge   Note
+==========  =====  =============================================
+arbitrate   D+1    grant G registered
+dump read   D+3    two halves, at G+1 and G+2
+envelopes   D+5    three envelope units, one half a cycle
+queue       D+6    terms and sums done; back-stage entry written
+divide      D+17   entry taken at D+7, quotients at D+17
+filter      D+20   three stages
+write-back  D+22   a register at each end of the wire
+apply       D+23   the lane's rate registers load
+==========  =====  =============================================
 
 The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. When every lane ends its period at one edge, the last of them has its rates at ``D + 23 + 11 * (NUM_LANES - 1)``, which is D+45 with three lanes, D+56 with four and D+67 with five. A code period of at least 80 samples therefore leaves each lane at most one dump in flight, and the queue never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load.
 
