@@ -74,3 +74,69 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   foreach inst [dict get $lanes $lane] { $group addInst $inst }
   puts "Region lane$lane: [llength [dict get $lanes $lane]] cells"
 }
+
+# SHARED UNITS IN THE FREE CORNER
+# The quadrant without a lane takes the normalizer with its output queue and the loop unit's back stage, in a strip
+# along the cross from the centre to the east edge, at the lanes' density. The back stage is its named registers and
+# every loop cell whose outputs drive only cells already in the group.
+set free_lanes {}
+for {set lane 0} {$lane < 4} {incr lane} { if {![dict exists $lanes $lane]} { lappend free_lanes $lane } }
+if {[llength $free_lanes]} {
+  set back_stage {entry\[* write_index* read_index* fill* divide_* head_* u_code_divider.* u_carrier_divider.*
+    code_divisor* carrier_divisor* code_error* carrier_error* code_magnitude* carrier_magnitude* filter_*
+    carrier_integrator* code_integrator* rate_* carrier_phase* latency*}
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {[string match u_normalizer.* $name]} { dict set members $name $inst; continue }
+    if {![string match u_loop.* $name]} continue
+    set local [string map {\\ {}} [string range $name 7 end]]
+    foreach pattern $back_stage {
+      if {[string match $pattern $local]} { dict set members $name $inst; break }
+    }
+  }
+  set registers [dict size $members]
+
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match u_loop.* $name] || [dict exists $members $name]} continue
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          incr loads
+          if {![dict exists $members [[$load getInst] getName]]} { incr outside }
+        }
+        if {[llength [$net getBTerms]]} { incr outside }
+      }
+      if {$loads && !$outside} { dict set members $name $inst; set added 1 }
+    }
+  }
+
+  set group_area 0.0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign [quadrant $core [lindex $free_lanes 0] $half_band] left bottom right top
+  set needed [expr {$row_area * $group_area / $total_area / $lane_density}]
+  if {[row_area_inside $block [list $left $bottom $right $top]] < $needed} { error "the free corner cannot hold the shared units" }
+  set low $top
+  while {[row_area_inside $block [list $left $low $right $top]] < $needed} { set low [expr {$low - 10 * $dbu}] }
+
+  set region [odb::dbRegion_create $block shared_east]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $low $right $top
+  set group [odb::dbGroup_create $region shared_east]
+  dict for {name inst} $members { $group addInst $inst }
+  puts [format "Region shared_east: %d cells (%d named), %.0f um2, strip %.0f um high" [dict size $members] $registers \
+    [expr {$group_area / $dbu / $dbu}] [expr {($top - $low) / double($dbu)}]]
+}
