@@ -285,6 +285,7 @@ area           3,285,600 um2       3,175,500 um2
 - Signals route on Metal1 to Metal5. The grid uses Metal1 rails and TopMetal1 straps (5 um wide, 75.6 um pitch) with the block's supply pins. Metal5 runs parallel to the rails, so core straps on it could reach them only through via rows along their whole length, which would wall off Metal2 to Metal4. The rails therefore join TopMetal1 directly, and Metal5 carries the RAM grids, whose straps cross each SRAM's Metal4 supply pins. TopMetal2 belongs to the chip and carries no shape of this block.
 - The drop is judged with the supply fed where the chip's TopMetal2 straps are assumed to cross our TopMetal1 straps: horizontal straps every 150 um from y = 75 um, one feed point on each TopMetal1 strap of the same net.
 - The lane regions hold each lane in its quadrant during global placement and are then released, so the clock, reset and scan-enable buffers can stand near their loads. The central channel between the regions is about 250 um wide and holds the loop unit, the front end and the register file's logic.
+- The south-east quadrant, where a fourth lane would sit, holds no unit. It keeps the outline's room for a fourth lane and the spare cells placed there. Holding the normalizer, the output queue and the loop unit's back stage there made global routing 3.5% longer and its crowded area larger, because their busiest nets end at the loop unit's front stage and in every lane (run record ``runs/free_corner_trial.rst``).
 - The five clock gates are fixed at the die centre. The tree is built with a skew bound, and the core reset and scan enable trees are built by location with at most eight loads per buffer.
 
 The block is flat, with no hardened partitions, so flat timing is the signed-off timing.

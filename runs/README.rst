@@ -96,6 +96,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,052,400 cells
      - ``signoff_pass.rst``
+   * - shared units in the free corner (not adopted)
+     - ``5c39eec``
+     - global route
+     - +1.06
+     - 0
+     - 
+     - 6 tracks
+     - 
+     - 
+     - ``free_corner_trial.rst``
    * - 30% capacitance margin, whole sign-off (PASS)
      - ``98a5d54``
      - sign-off
