@@ -61,7 +61,8 @@
       "+test=disable",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",
