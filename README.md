@@ -11,7 +11,7 @@ The picture is the final layout's (`make doc/images/incheon_qtr.png` scales it f
 The IHP block is **signed off**: the whole sign-off run of the layout of commit `98a5d54` ends in `SIGNOFF PASS incheon_qtr` (29 checks passed, none open), and every one of the project's own checks passes on that layout. RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` (the lane count nearest the planned 32,000 cells at the first synthesis) and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`). The sky130 reference is synthesized only, and its run is open on the rows that need a layout.
 
 Closed:
-- Full-size RTL, reference model and self-checking bench (ten runs, every angle word checked bit for bit). All ten pass on the RTL at both kits' periods (`60614fe`). The synthesized and final IHP netlists passed the nine runs of `98a5d54`, and the limit-case run has not yet run on them.
+- Full-size RTL, reference model and self-checking bench (ten runs, every angle word checked bit for bit). All ten pass on the RTL at both kits' periods and on the synthesized and final IHP netlists of the `98a5d54` layout (bench `60614fe`, whose RTL is the same), and the netlists give the same measured loop latency.
 - The IHP flow from synthesis to a routed, filled and merged GDS on the designed floorplan, with scan, the clock tree and the reset and scan-enable trees.
 - The whole sign-off of the `98a5d54` layout passed setup (+0.379 ns, slow), hold (+0.068 ns, fast), both modes, DRC (0), LVS, routing, antennas, the grid, static IR drop (0.083%), power, clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (99.8% of lines, 98.5% of branches), mutants (96.7%, control 100%) and the goals. Record: [runs/signoff_pass.rst](runs/signoff_pass.rst), figures in `runs/signoff.csv`.
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2, the four-state reset simulation on the RTL and the final netlist, and the scan shift through all eight chains.
