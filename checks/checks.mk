@@ -95,6 +95,11 @@ expect_pass = { $1 > $(SELFTEST)/$2.log 2>&1 || { tail -20 $(SELFTEST)/$2.log; e
 check_views = python3 checks/views.py --top block --netlist $(SELFTEST)/views/block.v --lef $(SELFTEST)/views/block.lef \
   --die 0 0 20 10 --slow $(SELFTEST)/views/slow.lib --typical $(SELFTEST)/views/typical.lib --fast $(SELFTEST)/views/$1.lib --clock clk
 
+top_read = python3 checks/top_read.py --block block --netlist $(SELFTEST)/views/block.v --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef \
+  --lef $(SELFTEST)/views/block.lef --cells $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --model $(SELFTEST)/views/$1.lib \
+  --constraints $(SELFTEST)/views/block.sdc --reference $(SELFTEST)/views/$2.tsv --clocks clk --bound 0.17 --early-scale 0.904762 \
+  --label "block slow" --tool $(LAYOUT_EXE) --out $(SELFTEST)/top_$1_$2
+
 check-selftest: $(CHECK_PLACED_DEF)
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(call expect_fail,env UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=tests/cases/utilization_sparse.def \
@@ -117,6 +122,10 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_pass,$(call check_views,fast),views_block)
 	@$(call expect_fail,$(call check_views,fast_without_q),views_without_port,fast Liberty lacks 1 ports)
 	@$(call expect_fail,$(call check_views,fast_slower),views_fast_slower,not faster at the fast corner)
+	python3 tests/cases/top_block.py $(SELFTEST)/views
+	@$(call expect_pass,$(call top_read,slow,reference),top_read_block)
+	@$(call expect_fail,$(call top_read,slow,reference_tight),top_read_optimistic,q setup: 6.400 ns at the top)
+	@$(call expect_fail,$(call top_read,slow_untimed_q,reference),top_read_no_arc,q setup: no arc in the model)
 	mkdir -p $(SELFTEST)/fault && cp -r rtl tests $(SELFTEST)/fault/
 	patch -s -d $(SELFTEST)/fault -p1 < tests/cases/reset_x_pslverr.patch
 	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(SELFTEST)/fault/rtl.f
