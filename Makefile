@@ -38,7 +38,7 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final views signoff-run signoff-reference signoff FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final views views-sky130 signoff-run signoff-reference signoff FORCE
 all: ci
 
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
@@ -92,7 +92,8 @@ RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREAD
 # Each stage reruns when its own settings or the database before it change
 IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl flow/ihp/ram_clocks.tcl
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
-IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl
+IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl flow/ihp/extract.tcl flow/ihp/constraints.tcl \
+  flow/ihp/constraints.py
 IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
 
 place: $(IHP_PICTURE)
@@ -189,38 +190,68 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
 
 # HAND-OFF VIEWS
-# One session for each corner with only that corner's libraries, because a session with several corners gives the
-# fast model the slow corner's clock-to-output delays. The kit has one set of extraction rules, so capacitance is
-# scaled for the slow and fast corners by the same factors as in the sign-off timing.
+# One session for each mode and corner with only that corner's libraries, because a session with several corners
+# gives the fast model the slow corner's clock-to-output delays. The cell libraries are the flow platform's, which the
+# layout and the sign-off timing use; the kit's own copy is a later revision with slower cells. The kit has one set of
+# extraction rules, so capacitance is scaled for the slow and fast corners by the same factors as in the sign-off timing.
 IHP_VIEWS := $(BUILD)/ihp/views
 IHP_FINAL_DB := $(IHP_RESULTS)/6_final.odb
 IHP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/ihp/config.mk)
+VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_RAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
 VIEW_RAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
 VIEW_RAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
-VIEW_CAPACITANCE_slow_1p08V_125C := 1.12
-VIEW_CAPACITANCE_typ_1p20V_25C := 1
-VIEW_CAPACITANCE_fast_1p32V_m40C := 0.88
-view_libs = $(IHP_STDCELL)/lib/sg13g2_stdcell_$1.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_$(VIEW_RAM_CORNER_$1).lib)
+VIEW_CAPACITANCE := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
+view_cells = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$1.lib
+view_libs = $(call view_cells,$1) $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_$(VIEW_RAM_CORNER_$1).lib)
+view_mode = $(word 1,$(subst _, ,$1))
+view_corner = $(patsubst $(call view_mode,$1)_%,%,$1)
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 IHP_VIEW_FILES := $(IHP_VIEWS)/incheon_qtr.lef $(IHP_VIEWS)/incheon_qtr.v $(IHP_VIEWS)/incheon_qtr.gds \
-  $(foreach corner,$(VIEW_CORNERS),$(IHP_VIEWS)/incheon_qtr_$(corner).lib)
+  $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/incheon_qtr_$(case).lib $(IHP_VIEWS)/incheon_qtr_$(case).sdc)
 
-views: $(IHP_VIEWS)/checked
+# The top-level read compares each port with the sign-off run's timing of the same layout, within 2% of the core
+# period. The resets are left out, because their bound ignores clock latency, which a Liberty arc cannot express.
+VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/incheon_qtr
+VIEW_BOUND := 0.17
+VIEW_EARLY_SCALE := 0.904762
+VIEW_UNMODELLED := core_rst_n apb_presetn
+
+views: $(IHP_VIEWS)/checked views-sky130
 	@cat $<
 
+.SECONDARY: $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/incheon_qtr_$(case).lib $(IHP_VIEWS)/incheon_qtr_$(case).sdc $(IHP_VIEWS)/reference/$(case).tsv)
+
 $(IHP_VIEWS)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
-	@$(STAMP) $@ "$(VIEW_CORNERS)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc
+	@mkdir -p $(IHP_VIEWS)
+	@$(STAMP) $@ "$(VIEW_CASES) $(VIEW_CAPACITANCE)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc constraints/ihp/shift.sdc
 
 $(IHP_VIEWS)/incheon_qtr.lef: $(IHP_VIEWS)/inputs.sha256
 	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
 	  > $(IHP_VIEWS)/abstract.log 2>&1 || { tail -20 $(IHP_VIEWS)/abstract.log; exit 1; }
 
-$(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/inputs.sha256
-	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_CORNER=$* VIEWS_LIBS="$(call view_libs,$*)" \
-	  VIEWS_CAPACITANCE=$(VIEW_CAPACITANCE_$*) VIEWS_RULES=$(IHP_PLATFORM)/rcx_patterns.rules VIEWS_SDC=constraints/ihp/func.sdc \
+$(IHP_VIEWS)/extracted: $(IHP_VIEWS)/inputs.sha256
+	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_RULES=$(IHP_PLATFORM)/rcx_patterns.rules VIEWS_CAPACITANCE="$(VIEW_CAPACITANCE)" \
+	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/extract.tcl > $(IHP_VIEWS)/extract.log 2>&1 \
+	  || { tail -20 $(IHP_VIEWS)/extract.log; exit 1; }
+	touch $@
+
+$(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/extracted
+	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
+	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=constraints/ihp/$(call view_mode,$*).sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/timing_model.tcl > $(IHP_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/$*.log; exit 1; }
+
+# Constraints that stand alone: every value resolved in a session that reads the project's SDC as sign-off does
+$(IHP_VIEWS)/incheon_qtr_%.sdc: $(IHP_VIEWS)/extracted flow/ihp/constraints.py
+	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_NAME=incheon_qtr_$* VIEWS_CORNER=$(call view_corner,$*) \
+	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=constraints/ihp/$(call view_mode,$*).sdc \
+	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/constraints.tcl > $(IHP_VIEWS)/$*.constraints.log 2>&1 \
+	  || { tail -20 $(IHP_VIEWS)/$*.constraints.log; exit 1; }
+	python3 flow/ihp/constraints.py --source constraints/ihp/$(call view_mode,$*).sdc --written $(IHP_VIEWS)/incheon_qtr_$*.written.sdc \
+	  --arrivals $(IHP_VIEWS)/incheon_qtr_$*.arrivals --references $(IHP_VIEWS)/incheon_qtr_$*.references \
+	  --corner $(call view_corner,$*) --out $@
 
 $(IHP_VIEWS)/incheon_qtr.v: $(IHP_VIEWS)/inputs.sha256
 	cp $(IHP_RESULTS)/6_final.v $@
@@ -228,12 +259,58 @@ $(IHP_VIEWS)/incheon_qtr.v: $(IHP_VIEWS)/inputs.sha256
 $(IHP_VIEWS)/incheon_qtr.gds: $(IHP_VIEWS)/inputs.sha256
 	cp $(IHP_RESULTS)/6_final.gds $@
 
+# Worst slack at each port with the sign-off run's parasitics and the committed constraints
+$(IHP_VIEWS)/reference/%.tsv: $(IHP_VIEWS)/inputs.sha256 checks/port_slacks.tcl
+	mkdir -p $(dir $@)
+	test -s $(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef || { echo "no sign-off parasitics in $(VIEWS_SIGNOFF_RUN)"; exit 1; }
+	PORTS_DB=$(IHP_FINAL_DB) PORTS_SPEF=$(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef \
+	  PORTS_SDC=constraints/ihp/$(call view_mode,$*).sdc PORTS_LIBS="$(call view_libs,$(call view_corner,$*))" PORTS_OUT=$@.part \
+	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit checks/port_slacks.tcl > $(IHP_VIEWS)/reference/$*.log 2>&1 \
+	  || { tail -20 $(IHP_VIEWS)/reference/$*.log; exit 1; }
+	mv $@.part $@
+
+# A top as the chip team reads it: the LEF, one corner's model and a netlist with one instance of the block
+$(IHP_VIEWS)/top/%/summary.txt: $(IHP_VIEWS)/incheon_qtr_%.lib $(IHP_VIEWS)/incheon_qtr_%.sdc $(IHP_VIEWS)/reference/%.tsv \
+  $(IHP_VIEWS)/incheon_qtr.lef $(IHP_VIEWS)/incheon_qtr.v checks/top_read.py checks/top_read.tcl
+	mkdir -p $(dir $@)
+	python3 checks/top_read.py --block incheon_qtr --netlist $(IHP_VIEWS)/incheon_qtr.v --tech-lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef \
+	  --lef $(IHP_VIEWS)/incheon_qtr.lef --cells $(call view_cells,$(call view_corner,$*)) --model $(IHP_VIEWS)/incheon_qtr_$*.lib \
+	  --constraints $(IHP_VIEWS)/incheon_qtr_$*.sdc --reference $(IHP_VIEWS)/reference/$*.tsv --clocks core_clk apb_pclk \
+	  --unmodelled $(VIEW_UNMODELLED) --bound $(VIEW_BOUND) --early-scale $(VIEW_EARLY_SCALE) --label "$(subst _, ,$(call view_mode,$*)) $(call view_corner,$*)" \
+	  --tool $(LAYOUT_EXE) --out $(IHP_VIEWS)/top/$* > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
 # The test controls are held by case analysis, and the resets have no hold check
-$(IHP_VIEWS)/checked: $(IHP_VIEW_FILES) checks/views.py
-	python3 checks/views.py --top incheon_qtr --netlist $(IHP_VIEWS)/incheon_qtr.v --lef $(IHP_VIEWS)/incheon_qtr.lef \
-	  --die $(IHP_DIE_AREA) --slow $(IHP_VIEWS)/incheon_qtr_slow_1p08V_125C.lib --typical $(IHP_VIEWS)/incheon_qtr_typ_1p20V_25C.lib \
-	  --fast $(IHP_VIEWS)/incheon_qtr_fast_1p32V_m40C.lib \
-	  --clock core_clk --held scan_en scan_mode --no-hold core_rst_n apb_presetn > $@ || { cat $@; exit 1; }
+check_view_models = python3 checks/views.py --top incheon_qtr --netlist $(IHP_VIEWS)/incheon_qtr.v --lef $(IHP_VIEWS)/incheon_qtr.lef \
+  --die $(IHP_DIE_AREA) --slow $(IHP_VIEWS)/incheon_qtr_$1_slow_1p08V_125C.lib --typical $(IHP_VIEWS)/incheon_qtr_$1_typ_1p20V_25C.lib \
+  --fast $(IHP_VIEWS)/incheon_qtr_$1_fast_1p32V_m40C.lib --clock core_clk --held scan_en scan_mode --no-hold core_rst_n apb_presetn
+
+$(IHP_VIEWS)/checked: $(IHP_VIEW_FILES) $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/top/$(case)/summary.txt) checks/views.py
+	$(foreach mode,$(VIEW_MODES),$(call check_view_models,$(mode)) | sed 's/^views:/views $(mode):/' > $@.$(mode) || { cat $@.$(mode); exit 1; };)
+	cat $@.func $@.shift $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/top/$(case)/summary.txt) > $@
+
+# SKY130 REFERENCE VIEWS
+# The synthesized netlist and its constraints resolved on it. The reference has no clock tree, so its port delays
+# count from the ideal clock edge.
+SKY130_VIEWS := $(BUILD)/sky130/views
+SKY130_CORNER := ss_100C_1v60
+views-sky130: $(SKY130_VIEWS)/incheon_qtr_sky130.v $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).sdc
+
+$(SKY130_VIEWS)/incheon_qtr_sky130.v: $(SKY130_NETLIST)
+	mkdir -p $(dir $@)
+	python3 scripts/check_resolved.py $< $(SKY130_LIBS)
+	cp $< $@
+
+$(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).sdc: $(SKY130_NETLIST) constraints/sky130/func.sdc flow/ihp/constraints.tcl flow/ihp/constraints.py
+	mkdir -p $(dir $@)
+	VIEWS_NETLIST=$(SKY130_NETLIST) VIEWS_TOP=incheon_qtr VIEWS_LEFS="$(SKY130_TECH_LEF) $(SKY130_LEFS)" VIEWS_LIBS="$(SKY130_LIBS)" \
+	  VIEWS_OUT=$(SKY130_VIEWS) VIEWS_NAME=incheon_qtr_sky130_func_$(SKY130_CORNER) VIEWS_SDC=constraints/sky130/func.sdc \
+	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/constraints.tcl > $(SKY130_VIEWS)/constraints.log 2>&1 \
+	  || { tail -20 $(SKY130_VIEWS)/constraints.log; exit 1; }
+	python3 flow/ihp/constraints.py --source constraints/sky130/func.sdc --written $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).written.sdc \
+	  --arrivals $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).arrivals \
+	  --references $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).references \
+	  --corner $(SKY130_CORNER) --design "synthesized netlist" --out $@
 
 # README PICTURE
 # The committed picture is the final layout's, scaled down
