@@ -15,7 +15,7 @@ Closed:
 - The IHP flow from synthesis to a routed, filled and merged GDS on the designed floorplan, with scan, the clock tree and the reset and scan-enable trees.
 - The whole sign-off of the `98a5d54` layout passed setup (+0.379 ns, slow), hold (+0.068 ns, fast), both modes, DRC (0), LVS, routing, antennas, the grid, static IR drop (0.083%), power, clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (99.8% of lines, 98.5% of branches), mutants (96.7%, control 100%) and the goals. Record: [runs/signoff_pass.rst](runs/signoff_pass.rst), figures in `runs/signoff.csv`.
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2, the four-state reset simulation on the RTL and the final netlist, and the scan shift through all eight chains.
-- Hand-off views (`make views`): abstract LEF, a Liberty model, SPEF and constraints for each corner, written one corner per session and checked by `checks/views.py` ([doc/integration.rst](doc/integration.rst)).
+- Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, written one session each, and constraints with every value resolved, checked by `checks/views.py` and by a top-level read that compares each port with sign-off; the sky130 reference's netlist and constraints ([doc/integration.rst](doc/integration.rst)).
 - The sky130 reference (commit `98a5d54`) maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants and the goals, and its constraints pass the early check.
 
 Open (each in [signoff/pending](signoff/pending) with its reason, or below):
@@ -23,7 +23,7 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - The locked planned size (64,000 cells) is twice the specification's 32,000.
 - One mutant survives (`u_frontend.input_valid` never reset). By reasoning it cannot be seen at the ports, which no proof or test backs, and no test was added.
 - Coverage passes, but a few branches have no directed test: full-scale quotients in the loop unit and normalizer, lock-term saturation, the code-rate clamp at 0, a latency clear that meets an update, and the APB bridge's idle branch.
-- No top level has read the hand-off views yet, and their slow-corner setup slack (+0.084 ns) reads lower than sign-off's (+0.379 ns) for a reason not yet traced.
+- The hand-off models read up to 0.13 ns more output setup slack at a top than sign-off (within the 0.17 ns bound), and the reset ports are not compared, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 
 ## Targets
 
