@@ -205,6 +205,8 @@ No unresolved instance                         ``scripts/check_resolved.py`` in 
                                                instances, all resolved; sign-off ``--only size``: 2 of 2 passed
 Every constraint matches an object             sign-off ``--early`` on the synthesized netlist: sdc 13 of 13,
                                                constrained 12 of 12, exceptions 3 of 3 passed
-The bench passes on the netlist                sign-off ``--only gatesim``: not finished when these notes were
-                                               written
+The bench passes on the netlist                sign-off ``--only gatesim``: all nine bench runs pass on the
+                                               synthesized netlist from three random starts and from all ones
+                                               (9 of 10 items, the tenth is the final netlist, which the
+                                               reference does not have and which stays a pending row)
 =============================================  ===================================================================
