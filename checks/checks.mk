@@ -19,10 +19,11 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2
 CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp/shift.sdc
 
 .PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
-  check-topmetal2 check-reset-x check-reset-x-netlist check-scan check-selftest
+  check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist \
+  check-scan check-selftest check-selftest-reset-valid
 
 checks: check-utilization check-clock-tree check-idle-power check-grid-current check-topmetal2 check-reset-x \
-  check-reset-x-netlist check-scan
+  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-scan
 
 # UTILIZATION
 UTILIZATION_TARGET ?= 52
@@ -73,6 +74,27 @@ check-reset-x-netlist:
 	$(CHECK_SIM) $(CHECK_NETLIST) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_DIR)/reset_x/netlist.log 2>&1 \
 	  || { tail -30 $(CHECKS_DIR)/reset_x/netlist.log; exit 1; }
 	tail -1 $(CHECKS_DIR)/reset_x/netlist.log
+
+# SAMPLE VALID STAGES THROUGH A CORE RESET
+# The bench reads its stage taps from valid_taps.svh, written from the RTL's names or from the netlist's flops. A
+# stage whose flop lost its name in the netlist is reported as skipped, and the others are still checked.
+RESET_VALID_DIR := $(CHECKS_DIR)/reset_valid
+check-reset-valid:
+	mkdir -p $(RESET_VALID_DIR)/rtl
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
+	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_valid_tb.sv > $(RESET_VALID_DIR)/rtl/rtl.f
+	$(CHECK_SIM) -I $(RESET_VALID_DIR)/rtl -f $(RESET_VALID_DIR)/rtl/rtl.f --top reset_valid_tb > $(RESET_VALID_DIR)/rtl/sim.log 2>&1 \
+	  || { tail -30 $(RESET_VALID_DIR)/rtl/sim.log; exit 1; }
+	grep -E "^first sample|passed" $(RESET_VALID_DIR)/rtl/sim.log
+	grep -q "reset valid check passed" $(RESET_VALID_DIR)/rtl/sim.log
+
+check-reset-valid-netlist:
+	mkdir -p $(RESET_VALID_DIR)/netlist
+	python3 tests/valid_taps.py --netlist $(CHECK_NETLIST) --out $(RESET_VALID_DIR)/netlist/valid_taps.svh
+	$(CHECK_SIM) -I $(RESET_VALID_DIR)/netlist $(CHECK_NETLIST) tests/reset_valid_tb.sv --top reset_valid_tb \
+	  > $(RESET_VALID_DIR)/netlist/sim.log 2>&1 || { tail -30 $(RESET_VALID_DIR)/netlist/sim.log; exit 1; }
+	grep -E "skipped|^first sample|passed" $(RESET_VALID_DIR)/netlist/sim.log
+	grep -q "reset valid check passed" $(RESET_VALID_DIR)/netlist/sim.log
 
 # SCAN SHIFT
 # The chains are traced in the netlist, their lengths compared with the flow's report, and then shifted through
@@ -134,4 +156,12 @@ check-selftest: $(CHECK_PLACED_DEF)
 	python3 checks/scan_chains.py $(CHECK_PLACED_NETLIST) --plusargs $(SELFTEST)/chains.f > $(SELFTEST)/chains.log
 	@$(call expect_fail,python3 checks/scan_chains.py $(SELFTEST)/crossed.v,scan_trace_crossed,chain 3 splits or ends)
 	@$(call expect_fail,$(CHECK_SIM) $(SELFTEST)/crossed.v tests/scan_shift_tb.sv -f $(SELFTEST)/chains.f --top scan_shift_tb,scan_shift_crossed,2 scan chains failed)
+	@$(MAKE) --no-print-directory check-selftest-reset-valid
 	@echo "check-selftest: every check failed its bad input"
+
+check-selftest-reset-valid:
+	rm -rf $(SELFTEST)/reset_valid && mkdir -p $(SELFTEST)/reset_valid && cp -r rtl tests $(SELFTEST)/reset_valid/
+	patch -s -d $(SELFTEST)/reset_valid -p1 < tests/cases/reset_valid_input.patch
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
+	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
+	@$(call expect_fail,(cd $(SELFTEST)/reset_valid && $(CHECK_SIM) -I . -f rtl.f --top reset_valid_tb),reset_valid_input,u_frontend.input_valid is 1 after core edge)
