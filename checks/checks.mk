@@ -19,11 +19,11 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2
 CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp/shift.sdc
 
 .PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
-  check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist \
-  check-scan check-selftest check-selftest-reset-valid
+  check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency \
+  check-scan check-selftest check-selftest-reset-valid check-selftest-loop-latency
 
 checks: check-utilization check-clock-tree check-idle-power check-grid-current check-topmetal2 check-reset-x \
-  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-scan
+  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency check-scan
 
 # UTILIZATION
 UTILIZATION_TARGET ?= 52
@@ -96,6 +96,21 @@ check-reset-valid-netlist:
 	grep -E "skipped|^first sample|passed" $(RESET_VALID_DIR)/netlist/sim.log
 	grep -q "reset valid check passed" $(RESET_VALID_DIR)/netlist/sim.log
 
+# LOOP LATENCY AT THE LANES
+# The bench's latency run on the RTL, with a probe bound into the design. The probe is compiled only here, never
+# into the sign-off bench, whose design check refuses references into the design.
+LOOP_LATENCY_DIR := $(CHECKS_DIR)/loop_latency
+LOOP_LATENCY_FILES = $$(python3 scripts/design_files.py designs/incheon_qtr.json) model/qtr_model.sv tb/qtr_tb.sv \
+  tests/loop_latency_probe.sv
+check-loop-latency:
+	mkdir -p $(LOOP_LATENCY_DIR)
+	printf '%s\n' $(LOOP_LATENCY_FILES) > $(LOOP_LATENCY_DIR)/rtl.f
+	$(CHECK_SIM) -f $(LOOP_LATENCY_DIR)/rtl.f --top qtr_tb +test=latency > $(LOOP_LATENCY_DIR)/latency.log 2>&1 \
+	  || { grep -E "FAIL|ERROR" $(LOOP_LATENCY_DIR)/latency.log | head -30; exit 1; }
+	grep -E "probe: (lane [0-9]+,|LOOP_LATENCY|passed)|^BENCH" $(LOOP_LATENCY_DIR)/latency.log
+	grep -q "^BENCH PASS" $(LOOP_LATENCY_DIR)/latency.log
+	grep -q "loop latency probe: passed" $(LOOP_LATENCY_DIR)/latency.log
+
 # SCAN SHIFT
 # The chains are traced in the netlist, their lengths compared with the flow's report, and then shifted through
 check-scan:
@@ -156,7 +171,7 @@ check-selftest: $(CHECK_PLACED_DEF)
 	python3 checks/scan_chains.py $(CHECK_PLACED_NETLIST) --plusargs $(SELFTEST)/chains.f > $(SELFTEST)/chains.log
 	@$(call expect_fail,python3 checks/scan_chains.py $(SELFTEST)/crossed.v,scan_trace_crossed,chain 3 splits or ends)
 	@$(call expect_fail,$(CHECK_SIM) $(SELFTEST)/crossed.v tests/scan_shift_tb.sv -f $(SELFTEST)/chains.f --top scan_shift_tb,scan_shift_crossed,2 scan chains failed)
-	@$(MAKE) --no-print-directory check-selftest-reset-valid
+	@$(MAKE) --no-print-directory check-selftest-reset-valid check-selftest-loop-latency
 	@echo "check-selftest: every check failed its bad input"
 
 check-selftest-reset-valid:
@@ -165,3 +180,12 @@ check-selftest-reset-valid:
 	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
 	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/reset_valid && $(CHECK_SIM) -I . -f rtl.f --top reset_valid_tb),reset_valid_input,u_frontend.input_valid is 1 after core edge)
+
+check-selftest-loop-latency:
+	rm -rf $(SELFTEST)/loop_latency && mkdir -p $(SELFTEST)/loop_latency && cp -r rtl tests tb model $(SELFTEST)/loop_latency/
+	patch -s -d $(SELFTEST)/loop_latency -p1 < tests/cases/loop_latency_late_rate.patch
+	printf '%s\n' $(LOOP_LATENCY_FILES) > $(SELFTEST)/loop_latency/rtl.f
+	@$(call expect_fail,(cd $(SELFTEST)/loop_latency && $(CHECK_SIM) -f rtl.f --top qtr_tb +test=latency),loop_latency_late_rate,the lanes gave 24 and 24)
+	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv tests/loop_latency_probe.sv \
+	  > $(SELFTEST)/loop_latency/no_dump.f
+	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/no_dump.f --top reset_x_tb,loop_latency_no_dump,no dump reached its rate load)
