@@ -41,7 +41,7 @@ SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130
 .PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final views views-sky130 signoff-run signoff-reference signoff FORCE
 all: ci
 
-ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
+ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x check-reset-valid check-loop-latency
 
 # FUNCTION
 # The bench on the RTL, its coverage and the mutants; misses listed in signoff/pending leave the verdict open, not failed
