@@ -15,6 +15,8 @@ foreach net [$block getNets] {
 build_buffer_tree $reset_net core_reset
 global_connect
 
+source $hooks/spares.tcl
+
 # LANE REGIONS RELEASED
 # The regions have set each lane in its quadrant and are dropped now. The placer keeps every cell outside a group out
 # of a region, so the repair buffers on lane nets and the clock tree's buffers would otherwise be pushed into the
