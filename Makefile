@@ -38,7 +38,7 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route final views signoff-run signoff-reference signoff FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views signoff-run signoff-reference signoff FORCE
 all: ci
 
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x
@@ -92,8 +92,9 @@ RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREAD
 # Each stage reruns when its own settings or the database before it change
 IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl flow/ihp/ram_clocks.tcl
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
+IHP_ECO_FILES := flow/ihp/eco.mk flow/ihp/eco.tcl
 IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl
-IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
+IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
 
 place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
@@ -165,23 +166,42 @@ $(IHP_ROUTE_DB): $(IHP_ROUTE)/inputs.sha256
 	  || { grep -E "Error|ERROR" $(IHP_ROUTE)/flow.log | tail -20; exit 1; }
 	python3 scripts/stage_summary.py route $(IHP_REPORTS) $(IHP_ROUTE)/flow.log > $(IHP_ROUTE)/summary.txt
 
+# ECO
+# Repair on the extracted routing runs in the flow's fill step, so the finish stage starts from its database. Only
+# the nets of changed cells are routed again, and a database that needs no repair passes unchanged.
+IHP_ECO := $(BUILD)/ihp/eco
+IHP_ECO_DB := $(IHP_RESULTS)/6_1_fill.odb
+eco: $(IHP_ECO_DB)
+	@cat $(IHP_ECO)/summary.txt
+
+$(IHP_ECO)/inputs.sha256: FORCE $(IHP_ROUTE_DB)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ROUTE_DB) $(IHP_ECO_FILES) constraints/ihp/func.sdc
+
+$(IHP_ECO_DB): $(IHP_ECO)/inputs.sha256
+	rm -f $@ $(IHP_ECO)/summary.txt
+	$(RUN_FLOW) QTR_ECO_DIR=$(abspath $(IHP_ECO)) do-6_1_fill do-6_1_fill.sdc > $(IHP_ECO)/flow.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(IHP_ECO)/flow.log | tail -20; exit 1; }
+	test -s $(IHP_ECO)/summary.txt
+
 # FINAL VIEWS
 # The final DEF, netlist and GDS (merged with the RAMs' GDS) come from the flow's finish stage, and the picture from
 # the DEF.
 IHP_FINAL := $(BUILD)/ihp/final
 IHP_FINAL_DEF := $(IHP_FINAL)/incheon_qtr.def
 final: $(IHP_FINAL)/incheon_qtr.png
-	@cat $(IHP_FINAL)/summary.txt
+	@cat $(IHP_ECO)/summary.txt $(IHP_FINAL)/summary.txt
+	@sed -n '1,/^total/p' $(IHP_FINAL)/spares.txt
 
-$(IHP_FINAL)/inputs.sha256: FORCE $(IHP_ROUTE_DB)
-	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ROUTE_DB)
+$(IHP_FINAL)/inputs.sha256: FORCE $(IHP_ECO_DB)
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ECO_DB)
 
 $(IHP_FINAL_DEF): $(IHP_FINAL)/inputs.sha256
 	rm -f $@
-	$(RUN_FLOW) do-finish do-gds > $(IHP_FINAL)/flow.log 2>&1 || { grep -E "Error|ERROR" $(IHP_FINAL)/flow.log | tail -20; exit 1; }
+	$(RUN_FLOW) do-6_final.sdc do-6_report elapsed do-gds > $(IHP_FINAL)/flow.log 2>&1 || { grep -E "Error|ERROR" $(IHP_FINAL)/flow.log | tail -20; exit 1; }
 	cp $(IHP_RESULTS)/6_final.v $(IHP_FINAL)/incheon_qtr.v
 	cp $(IHP_RESULTS)/6_final.gds $(IHP_FINAL)/incheon_qtr.gds
 	cp $(IHP_RESULTS)/6_final.def $@
+	python3 scripts/spare_list.py $@ > $(IHP_FINAL)/spares.txt
 
 $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \

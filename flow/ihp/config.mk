@@ -60,7 +60,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
 
 # LATER STAGES
-# The clock tree and routing settings stand in files of their own, so that a change there reruns only the stages
-# from the clock tree on.
+# The clock tree, routing and ECO settings stand in files of their own, so that a change there reruns only the
+# stages from the clock tree on.
 include $(FLOW_CONFIG_DIR)/clock_tree.mk
 include $(FLOW_CONFIG_DIR)/route.mk
+include $(FLOW_CONFIG_DIR)/eco.mk
