@@ -4,6 +4,12 @@
 set ::clock_tree_built 1
 source $::env(QTR_SDC_FILE)
 
+# SPARE FLOPS
+# The spare flops are sinks of the tree now and are kept from repair from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
+
 # The scan enable is left free during repair, so the shift paths between scan flops get hold repair too
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -2,6 +2,8 @@
 # Each group holds ten cells for metal-only fixes, with every input on a tie-low cell of its own. The groups follow
 # the cell density in tiles of the core, so that every lane region, the central cross and the corner of the shared
 # units get spares in proportion to their logic.
+# The spare flop is clocked from core_clk, because a register pin without a clock fails the clock tree check, and it
+# is set dont_touch only after the tree is built, since a dont_touch sink can stop the tree builder.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -11,6 +13,7 @@ set spare_kit {
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_dfrbpq_1
 }
 set tie_master [$db findMaster sg13g2_tielo]
+set clock [[$block findBTerm core_clk] getNet]
 
 # AREAS
 # The lane regions still stand here, so the cross between them is read off their edges
@@ -107,12 +110,12 @@ foreach site $sites {
     [$tie findITerm L_LO] connect $low
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-      [$spare findITerm [$mterm getName]] connect $low
+      [$spare findITerm [$mterm getName]] connect [expr {[$mterm getName] eq "CLK" ? $clock : $low}]
     }
     foreach inst [list $spare $tie] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      if {![$master isSequential] || $inst eq $tie} { $inst setDoNotTouch 1 }
       incr x [[$inst getMaster] getWidth]
     }
     $low setDoNotTouch 1
