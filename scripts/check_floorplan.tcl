@@ -207,8 +207,8 @@ proc clock_source {net} {
   return ""
 }
 
-# A spare flop is no register of the design until a metal fix takes it, so it stays off the chains while its clock
-# pin is held by a tie cell
+# A spare flop is no register of the design until a metal fix takes it, so it stays off the chains while its data
+# input is held by a tie cell
 proc tied_off {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
   set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; [$iterm getInst] getMaster }]
@@ -221,13 +221,13 @@ foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $name]} { incr scan_flops }
   if {![string match sg13g2_df* $name]} continue
-  if {[string match spare_* [$inst getName]] && [tied_off [[$inst findITerm CLK] getNet]]} {
+  if {[string match spare_* [$inst getName]] && [tied_off [[$inst findITerm D] getNet]]} {
     incr spare_flops
   } else {
     fault "[$inst getName] is not a scan flop"
   }
 }
-note "spare flops with a tied clock: $spare_flops"
+note "spare flops with a tied data input: $spare_flops"
 
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
