@@ -66,8 +66,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(QTR_ECO_SLEW_MARGIN) -cap_margin $::env(QTR_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(QTR_ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(QTR_ECO_HOLD_MARGIN)
+
+# Hold repair also pads endpoints that meet the margin, a buffer or two in every round, so each repair runs only
+# while its worst slack is under the margin. A clean database then passes unchanged.
+if {[worst_slack -max] < $::env(QTR_ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(QTR_ECO_SETUP_MARGIN) -repair_tns 100
+}
+if {[worst_slack -min] < $::env(QTR_ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(QTR_ECO_HOLD_MARGIN)
+}
 
 set added {}
 set resized {}
