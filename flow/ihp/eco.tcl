@@ -140,7 +140,12 @@ if {[check_antennas]} {
   detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 }
-note $summary "antenna violations after rerouting [check_antennas]"
+set report [open $out/route_drc.rpt]
+set text [read $report]
+close $report
+set violations [llength [regexp -all -line -inline {^violation type} $text]]
+if {!$violations && [string trim $text] ne ""} { error "ECO: unread router report $out/route_drc.rpt" }
+note $summary "router violations $violations, antenna violations [check_antennas]"
 
 # FILL
 filler_placement $fill_cells
