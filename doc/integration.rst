@@ -51,6 +51,26 @@ Test
 
 Full scan with eight chains: chains 0 to 6 hold the ``core_clk`` flops (1,173 or 1,174 each) and chain 7 the 88 ``apb_pclk`` flops, ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the reset synchronizers and holds the RAM enables off. ``scan_en`` is the clock gates' test enable.
 
+Spare cells
+-----------
+
+The block holds 640 spare cells for metal-only fixes, in 64 groups of ten spread by cell density (see the plan's section on spare cells for the mix and the reasons). Every spare is named ``spare_AREA_GROUP_INDEX``, and its tie cell and tie net add ``_tie`` and ``_low``. ``INDEX`` 9 is the flop. The areas are the three lane quadrants, the central cross between them and the south-east corner:
+
+=============  ======  ==========  ================================================
+Area           Groups  Cells       Holds
+=============  ======  ==========  ================================================
+``lane0``      12      120         lane 0, north-west quadrant
+``lane1``      12      120         lane 1, north-east quadrant
+``lane2``      12      120         lane 2, south-west quadrant
+``cross``      22      220         loop unit, front end, register file, normalizer
+``southeast``  6       60          shared logic in the corner without a lane
+total          64      640
+=============  ======  ==========  ================================================
+
+Every group has the same mix, one of each cell and two NAND2 gates. ``make final`` writes ``build/ihp/final/spares.txt`` from the final DEF, with the counts by cell and area and every spare's cell and location. On the layout of commit ``87624d7`` half of the logic cells lie within 89 um of a group's centre, 95% within 156 um and all within 433 um (Manhattan), and a group's cells spread over up to 74 um once legalized.
+
+Every input of a spare is tied low and its outputs are open. The exception is the flop's clock, which is a leaf of the ungated ``core_clk`` tree, so a spare flop holds 0 until its data and reset pins are taken. The spare flops are on no scan chain. Spares, ties and tie nets are dont_touch, and the database refuses to disconnect a pin of a dont_touch cell or net, so a fix first clears dont_touch on the spare and its tie net.
+
 Hand-off views
 --------------
 

@@ -106,3 +106,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,052,675 cells
      - ``signoff_pass.rst``
+   * - 640 spare cells and the ECO stage, sign-off in parts
+     - ``87624d7``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 8 tracks
+     - 
+     - 1,067,738 cells
+     - ``spare_cells_eco.rst``
