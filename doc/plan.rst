@@ -274,21 +274,21 @@ Spare cells
 
 The block keeps spare cells so that a logic fix after tape-out can be made in the metal layers alone. The signed-off layout of commit ``98a5d54`` holds about 63,500 cells, fill aside, and we keep about 1% of that as spares: 64 groups of ten cells, 640 in all. Each group can build a small gate-level fix or a timing fix on its own:
 
-==================  =====  ===========================================
-Cell                Count  Use
-==================  =====  ===========================================
-``sg13g2_inv_1``    1      inversion, small delay
-``sg13g2_inv_4``    1      inversion on a long or loaded net
-``sg13g2_nand2_1``  2      AND, OR and XOR from two-input gates
-``sg13g2_nor2_1``   1
-``sg13g2_a21oi_1``  1      AND-OR and OR-AND terms in one stage
-``sg13g2_o21ai_1``  1
-``sg13g2_mux2_1``   1      a select, or a hold on an enable
-``sg13g2_buf_4``    1      a split load or a repeater
-``sg13g2_dfrbpq_1`` 1      an added pipeline or state bit
-==================  =====  ===========================================
+=====================  =====  ======================================
+Cell                   Count  Use
+=====================  =====  ======================================
+``sg13g2_inv_1``       1      inversion, small delay
+``sg13g2_inv_4``       1      inversion on a long or loaded net
+``sg13g2_nand2_1``     2      AND, OR and XOR from two-input gates
+``sg13g2_nor2_1``      1
+``sg13g2_a21oi_1``     1      AND-OR and OR-AND terms in one stage
+``sg13g2_o21ai_1``     1
+``sg13g2_mux2_1``      1      a select, or a hold on an enable
+``sg13g2_buf_4``       1      a split load or a repeater
+``sg13g2_dfrbpq_1``    1      an added pipeline or state bit
+=====================  =====  ======================================
 
-Every input of a spare cell is tied to a tie-low cell of its own, so no tie net has more than three loads and a fix frees one cell's pins without touching its neighbours. A group with its ties takes 210 um2, and the 64 groups add 13,500 um2 (0.4% of the core). The routed layout of commit ``87624d7`` holds cells and macros at 52.6% of the core, against 52.2% for that of ``98a5d54`` without spares.
+Every input of a spare cell but the flop's clock is tied to a tie-low cell of its own, so no tie net has more than three loads and a fix frees one cell's pins without touching its neighbours. A group with its ties takes 210 um2, and the 64 groups add 13,500 um2 (0.4% of the core). The routed layout of commit ``87624d7`` holds cells and macros at 52.6% of the core, against 52.2% for that of ``98a5d54`` without spares.
 
 The groups are added after global placement, before the lane regions are released, and legalized with the other cells. They follow the cell density: the core is cut into tiles of about 220 x 240 um, each tile gets groups in proportion to its cells, and a group sits on the cell nearest the centroid of its share of the tile, so none lands on a RAM. The lane regions, the central cross and the south-east corner, which holds shared units, each get spares in proportion to their logic.
 
@@ -301,14 +301,16 @@ ECO stage
 
 ``make final`` runs an ECO stage on the routed database before the finish stage. It extracts the routing with the platform's rules and reads the SPEF at each corner with sign-off's capacitance factors (1.12 slow, 0.88 fast), with 5% derates. It then repairs slew and capacitance, setup and hold. The earlier stages keep 0.9 ns of setup margin, 0.1 ns of hold margin and 30% of capacitance margin because they work from estimates. The ECO works from the extraction, so it keeps only what remains between its timer and sign-off's:
 
-==============  ======
+==============  ========
 Margin          Value
-==============  ======
+==============  ========
 setup           0.05 ns
 hold            0.02 ns
 slew            5%
 capacitance     5%
-==============  ======
+==============  ========
+
+On the layout of commit ``87624d7`` the ECO's worst slacks came within 17 ps (setup) and 5 ps (hold) of sign-off's, so these margins hold about three times that difference.
 
 Each timing repair runs only while its worst slack is under its margin, because hold repair also pads endpoints that already meet it. The fill cells are removed first, and the changed cells are legalized while every other cell is locked. Only the nets of added, resized or moved cells lose their wires, and an incremental global route and a detailed route wire them again, followed by antenna repair when needed and new fill cells. When repair changes no cell, the stage skips rerouting and the routed database goes to the finish stage as it is, with its wires untouched. The stage takes the place of the flow's fill step, since metal fill is left to chip integration.
 
