@@ -113,6 +113,6 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - +0.060
      - 8 tracks
-     - 
+     - 0
      - 1,067,738 cells
      - ``spare_cells_eco.rst``

@@ -10,6 +10,9 @@ The layout of commit ``87624d7`` adds 640 spare cells after global placement and
     PASS  slack        39 of 39 items passed
     PASS  routing      6 of 6 items passed
     figures: wire_length_um=4.5861e+06 period_ns=8.51 setup_slack_ns=0.16787 hold_slack_ns=0.059802
+    PASS  drc          3 of 3 items passed, 1132 s
+
+DRC ran on its own (``--only drc``) with the kit's extra rules left out, as the configuration sets. Of our own checks, the floorplan, utilization (52.63%), clock tree, scan chain and shift, and netlist reset checks passed on this layout, as did the equivalence check of the placed netlist and the early sign-off of the placed DEF.
 
 Spare flops
 -----------
@@ -59,6 +62,6 @@ An earlier version ran hold repair whatever the slack, and the router padded end
 Not checked
 -----------
 
-- DRC, LVS, antennas, power, IR drop and the gate-level runs were not run on this layout, nor the idle power check, to which the 64 ungated spare flops add a little.
+- LVS, antennas, power, IR drop, the gate-level runs, the equivalence of the final netlist and the idle power check were not run on this layout. The 64 ungated spare flops add a little to the idle power.
 - The ECO has not yet met the router's stop on a pin without access point, which the ECO notes of the sign-off help describe. It would stop the stage with the router's error.
 - No metal-only fix has been made with the spares.
