@@ -59,12 +59,12 @@ First review
      - Skew and insertion counted over eight SRAM clock pins miss the second clock pin of each two-port RAM.
      - low
      - Twelve SRAM clock pins are counted.
-     - own insertion and skew script over every sink: nine SRAM clock pins counted; 1.97 ns and 0.19 ns at the slow corner on the signed-off layout (``98a5d54``), passes
+     - own insertion and skew script over every sink: nine SRAM clock pins counted; 2.118 ns and 0.377 ns at the slow corner on the release layout (``ad5a15f``), passes
    * - 10
      - The two-port read leaves about 0.96 ns of slack, and 0.3 ns if the RAM's clock arrives 0.6 ns late.
      - medium
      - A RAM's clock pin is not later than its capture registers' clock, and the capture registers sit at the pins.
-     - slow-corner setup slack of each SRAM read path on the signed-off layout (``98a5d54``, sign-off's parasitics, own clock tree script): history RAMs 1.01 to 1.09 ns, code RAMs 2.53 to 2.56 ns; every RAM read clock arrives 0.12 to 0.13 ns before its capture registers, which the clock tree stage now enforces
+     - slow-corner setup slack of each SRAM read path on the release layout (``ad5a15f``, sign-off's parasitics, own clock tree script): history RAMs 1.056 to 1.183 ns, code RAMs 2.498 to 2.617 ns; every RAM read clock arrives 0.12 to 0.13 ns before its capture registers, which the clock tree stage now enforces
 
 Second review
 -------------

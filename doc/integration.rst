@@ -6,50 +6,74 @@ These notes are for the chip integrator. The block is a flat hard macro on IHP S
 Outline and pins
 ----------------
 
-The die is 2,220 x 1,480 um with the core inset 15 um. Pins sit on the edges by interface:
+The die is 2,220 x 1,480 um with the core inset 15 um. Pins sit on the edges by interface, as the final DEF of commit ``ad5a15f`` places them:
 
-=======  ============================================================================
-Edge     Pins
-=======  ============================================================================
-west     ``core_clk``, ``core_rst_n``, ``smp_valid``, ``smp_data`` (middle 400 um)
-east     ``ang_valid``, ``ang_data``, ``ang_ready`` (middle 400 um)
-north    APB pins, between the two northern history RAMs
-south    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-=======  ============================================================================
+=======  =======  ====  ==========================  ===================================================================
+Edge     Layer    Pins  Span                        Ports
+=======  =======  ====  ==========================  ===================================================================
+west     Metal3   51    y = 543 to 935 um           ``core_clk``, ``core_rst_n``, ``smp_valid``, ``smp_data[47:0]``
+east     Metal3   66    y = 542 to 936 um           ``ang_valid``, ``ang_ready``, ``ang_data[63:0]``
+north    Metal2   87    x = 725 to 1,495 um         ``apb_pclk``, ``apb_presetn`` and the other APB ports, between the two northern history RAMs
+south    Metal2   18    x = 743 to 1,477 um         ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+=======  =======  ====  ==========================  ===================================================================
 
-Signals use Metal2 to Metal5 only. The block draws nothing on TopMetal2.
+Signals use Metal2 to Metal5 only. The block draws nothing on TopMetal2. The abstract blocks Metal1 to TopMetal1 over the whole die, so the chip routes no signal across the block.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on TopMetal1 straps, 5 um wide on a 75.6 um pitch, running north to south over the whole core. The chip's TopMetal2 straps are expected to run east to west and cross them. The static drop was judged with a TopMetal2 strap every 150 um from y = 75 um, each feeding every TopMetal1 strap of its net where they cross. A coarser strap pitch raises the drop, and the block's share of the chip's drop budget must then be checked again.
+``VDD`` and ``VSS`` are pins on TopMetal1 straps, 5 um wide on a 75.6 um pitch, running north to south over the whole core (29 straps of each net). The chip's TopMetal2 straps are expected to run east to west and cross them, with a via array at each crossing of the same net.
+
+The static drop was judged with a TopMetal2 strap of each net every 150 um from y = 75 um (ten feed rows), each feeding every TopMetal1 strap of its net where they cross. With that pitch the whole sign-off run of the layout of commit ``ad5a15f`` gives a worst drop of 0.073% (0.88 mV) at 81.0 mW. The specification allows 3% per rail for the chip and block together, so the block takes under 0.1% and leaves the rest to the chip's grid down to the feed points. A TopMetal2 pitch coarser than 150 um raises the block's share, which must then be judged again. The block draws nothing on TopMetal2, so the chip's straps can run anywhere over it that keeps the kit's TopMetal2 spacing.
 
 Clocks and timing
 -----------------
 
 ``core_clk`` (8.51 ns) and ``apb_pclk`` (20 ns) are asynchronous, and both run at 40 ns in scan shift. Port budgets count from the mean clock arrival at the registers, because neighbours are balanced to this block's insertion delay. The constraints are ``constraints/ihp/func.sdc`` and ``constraints/ihp/shift.sdc``.
 
-The figures below are from the signed-off layout of commit ``98a5d54`` (run record ``runs/signoff_pass.rst``), read with the sign-off run's parasitics over every sink including the SRAM clock pins, with 5% derates:
+The figures below are from the layout of commit ``ad5a15f`` (the release layout, run record ``runs/release_1_0.rst``), read by our clock tree check with the whole sign-off run's parasitics over every sink, the nine SRAM clock pins included, with 5% derates. Insertion is the latest sink's arrival, and skew spans every sink, with the flops alone in the last column. The values are the same in both modes.
 
-==========  ======  ================  ==========
-Clock       Corner  Insertion (ns)    Skew (ns)
-==========  ======  ================  ==========
-core_clk    slow    1.97              0.19
-core_clk    fast    0.87              0.08
-apb_pclk    slow    0.51              0.01
-==========  ======  ================  ==========
+==========  ======  ================  ==========  ================
+Clock       Corner  Insertion (ns)    Skew (ns)   Flop skew (ns)
+==========  ======  ================  ==========  ================
+core_clk    slow    2.118             0.377       0.171
+core_clk    typ     1.322             0.210       0.097
+core_clk    fast    0.911             0.146       0.103
+apb_pclk    slow    0.496             0.007       0.007
+apb_pclk    typ     0.317             0.008       0.008
+apb_pclk    fast    0.218             0.008       0.008
+==========  ======  ================  ==========  ================
 
-Sign-off's own figures on that layout are a mean register arrival of 1.81 ns for ``core_clk`` and 0.48 ns for ``apb_pclk`` at the slow corner, and a register skew of 0.11 ns. Each RAM's read clock arrives 0.12 to 0.13 ns before its capture registers, so the read paths keep 1.01 to 1.09 ns (history RAMs) and 2.53 to 2.56 ns (code RAMs) of setup slack at the slow corner.
+The port budgets count from the mean clock arrival at the registers, which sign-off reads as 1.907, 1.209 and 0.823 ns for ``core_clk`` and 0.469, 0.299 and 0.204 ns for ``apb_pclk`` at the slow, typical and fast corners. A neighbour that launches into or captures from this block should be balanced to these values. The largest skew is between the registers and the history RAMs' clock pins, which the flow moves up the tree so that no RAM clock arrives after its capture registers. Each RAM's read clock arrives before its capture registers, so the read paths keep 1.056 to 1.183 ns (history RAMs) and 2.498 to 2.617 ns (code RAMs) of setup slack at the slow corner.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each must stay low for at least 8 ``core_clk`` cycles and 4 ``apb_pclk`` cycles, with both clocks running. The core reset's assertion is synchronized too, so it takes effect at the third ``core_clk`` edge.
 
+Inside the block each reset passes a synchronizer on its own clock. The core reset then drives every ``core_clk`` flop through a buffer tree that the flow builds by location, with at most eight loads a buffer (1,177 buffers in 11 levels on the layout of commit ``ad5a15f``). Its root is the synchronizer's scan bypass multiplexer, and its paths are timed as recovery and removal checks in both modes. The APB reset reaches only the 88 ``apb_pclk`` flops. The chip's own reset network needs no balancing against these trees, since both resets are asynchronous at the pins.
+
 Test
 ----
 
-Full scan with eight chains: chains 0 to 6 hold the ``core_clk`` flops (1,173 or 1,174 each) and chain 7 the 88 ``apb_pclk`` flops, ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the reset synchronizers and holds the RAM enables off. ``scan_en`` is the clock gates' test enable.
+Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``, all shifted on the rising edge with ``scan_en`` high and ``scan_mode`` high. ``scan_mode`` bypasses the reset synchronizers and holds the RAM enables off, and ``scan_en`` is also the clock gates' test enable. Shift runs at 40 ns on both clocks. The chains are stitched by location after the first global placement, so their order follows the layout. On the layout of commit ``ad5a15f`` our scan check traced them in the final netlist and shifted a pattern through each:
+
+=====  ======  =============  =========================================================  ==============================================================
+Chain  Flops   Clock          First flop (after ``scan_in``)                             Last flop (before ``scan_out``)
+=====  ======  =============  =========================================================  ==============================================================
+0      1,174   ``core_clk``   ``g_lane[2].u_lane.prompt_cos[3][14]``                     ``g_lane[2].u_lane.history_capture[24]``
+1      1,173   ``core_clk``   ``g_lane[2].u_lane.history_capture[25]``                   ``g_lane[2].u_lane.accumulator[43]``
+2      1,173   ``core_clk``   ``g_lane[2].u_lane.accumulator[61]``                       ``g_lane[2].u_lane.accumulator[285]``
+3      1,174   ``core_clk``   ``g_lane[2].u_lane.dump_register[283]``                    ``u_loop.u_carrier_divider.remainder[6]``
+4      1,173   ``core_clk``   ``u_loop.u_carrier_divider.remainder[1]``                  ``u_loop.carrier_divisor[14]``
+5      1,173   ``core_clk``   ``u_loop.u_code_divider.remainder[7]``                     ``u_normalizer.g_unit[2].u_x_divider.remainder[2]``
+6      1,173   ``core_clk``   ``u_normalizer.g_unit[2].u_x_divider.remainder[10]``       ``u_normalizer.g_unit[2].u_x_divider.remainder[25]``
+7      88      ``apb_pclk``   ``u_apb_bridge.u_acknowledge_sync.u_stage1``               ``u_apb_bridge.prdata[27]``
+=====  ======  =============  =========================================================  ==============================================================
+
+The netlist names end in the register suffix that synthesis adds (for example ``$_DFF_PN0_``). All 8,301 flops of the design are on a chain, and the 64 spare flops are on none. A chain crosses no clock domain, so it needs no lockup latch.
+
+``scan_en`` reaches the 8,301 scan flops and the five clock gates through a buffer tree that the flow builds by location, with at most eight loads a buffer (1,416 buffers in 4 levels). It is timed in shift mode only, at 40 ns, and held low by case analysis in functional mode.
 
 Spare cells
 -----------
@@ -148,9 +172,37 @@ Checks
 Figures
 ~~~~~~~
 
-The figures below are from the layout of commit ``1c3d8fa`` (routed at four threads, the same setup and hold slack as the signed-off layout of ``98a5d54``) and the views' scripts of commit ``f537f04``. The sign-off figures are from ``signoff run signoff/incheon_qtr.toml --only slack`` on that layout. ``make views`` took 1.5 minutes on four threads.
+The figures below are from ``make views`` on the release layout (commit ``ad5a15f``, clean checkout, four threads, 90 s), against the whole sign-off run of the same checkout. Worst slack in each model's session against sign-off:
 
-Until ``f537f04`` the slow functional session read +0.084 ns of setup slack where sign-off read +0.379 ns. The worst path is the same on both sides (``g_lane[1].u_lane.arrival_valid`` to ``prompt_cos[1][18]``). We took the causes apart by timing that layout with one change at a time:
+================  ================  ================  ================  ================
+Mode and corner   Model setup (ns)  Sign-off setup    Model hold (ns)   Sign-off hold
+================  ================  ================  ================  ================
+func, slow        +0.151            +0.168            +0.148            +0.243
+func, typical     +2.913            +2.895            +0.085            +0.133
+func, fast        +3.612            +3.592            +0.041            +0.060
+shift, slow       +1.739            +1.493            +0.148            +0.243
+shift, typical    +4.394            +4.184            +0.085            +0.133
+shift, fast       +5.864            +5.682            +0.041            +0.067
+================  ================  ================  ================  ================
+
+These are internal slacks. The model sessions leave the recovery and removal checks off, which sign-off turns on, so the shift mode's worst setup is a different path on each side.
+
+Slack at the ports, top-level read against sign-off (top minus sign-off, over the 218 ports other than the clocks and resets). Both modes give the same differences, because the same paths reach the ports:
+
+================  ===================  ==================  ==================  ==================
+Corner            Input setup (ns)     Input hold (ns)     Output setup (ns)   Output hold (ns)
+================  ===================  ==================  ==================  ==================
+slow              -0.020 to +0.052     -0.045 to +0.015    -0.018 to +0.105    -0.247 to -0.065
+typical           -0.006 to +0.043     -0.039 to +0.005    -0.001 to +0.065    -0.103 to -0.038
+fast              -0.000 to +0.038     -0.031 to +0.002    +0.007 to +0.038    -0.069 to -0.020
+================  ===================  ==================  ==================  ==================
+
+Every port is within the 0.17 ns bound on the unsafe side. Two differences remain:
+
+* Output setup reads up to 0.105 ns more slack at the top (``scan_out[7]`` at the slow corner). About 0.06 ns of such a difference is the slower edge that the port's driver gives the first tree buffer in the layout, which the model, written with an ideal edge at ``core_clk``, does not see. We have not traced the rest.
+* Output hold reads up to 0.247 ns less slack at the top (``scan_out[3]`` at the slow corner, five ports beyond 0.17 ns). Sign-off gives back the clock reconvergence pessimism of the tree shared by the launching register and the reference register, which a model cannot carry. This side is safe.
+
+The slow functional model once read +0.084 ns of setup slack where sign-off read +0.379 ns (layout of commit ``1c3d8fa``, the same slacks as ``98a5d54``). The worst path was the same on both sides (``g_lane[1].u_lane.arrival_valid`` to ``prompt_cos[1][18]``). We took the causes apart by timing that layout with one change at a time:
 
 ====================================================  =================  ===============
 Session                                               Setup slack (ns)   Hold slack (ns)
@@ -161,57 +213,27 @@ the same with the PDK's cell library (0.1.4)          +0.117             +0.189
 views' parasitics, platform library, no driver        +0.329             +0.243
 ====================================================  =================  ===============
 
-The library revision costs 0.26 ns on that path, every cell 2 to 3% slower, and the views' own extraction 0.05 ns. The driver changes only hold. Clock latency and derates are the same on both sides, and the path set is the same. The views now use the platform's libraries. The remaining 0.05 ns comes from the router's own extraction (see Parasitics below), and is on the safe side.
-
-Worst slack in each model's session against the sign-off run:
-
-================  ================  ================  ================  ================
-Mode and corner   Model setup (ns)  Sign-off setup    Model hold (ns)   Sign-off hold
-================  ================  ================  ================  ================
-func, slow        +0.329            +0.379            +0.243            +0.295
-func, typical     +2.934            +2.877            +0.143            +0.169
-func, fast        +3.616            +3.563            +0.074            +0.068
-shift, slow       +1.342            +1.093            +0.243            +0.315
-shift, typical    +4.189            +3.984            +0.143            +0.173
-shift, fast       +5.767            +5.594            +0.080            +0.087
-================  ================  ================  ================  ================
-
-These are internal slacks. The model sessions leave the recovery and removal checks off, which sign-off turns on, so the shift mode's worst setup is a different path on each side.
-
-Slack at the ports, top-level read against sign-off (top minus sign-off, over 213 ports without the clocks and resets):
-
-================  ===================  ==================  ==================  ==================
-Corner            Input setup (ns)     Input hold (ns)     Output setup (ns)   Output hold (ns)
-================  ===================  ==================  ==================  ==================
-slow              -0.022 to +0.074     -0.061 to +0.016    +0.029 to +0.129    -0.183 to -0.039
-typical           -0.011 to +0.072     within +0.011       up to +0.072        down to -0.109
-fast              -0.002 to +0.050     within +0.008       up to +0.050        down to -0.070
-================  ===================  ==================  ==================  ==================
-
-Both modes give the same differences, because the same paths reach the ports. Every port is within the 0.17 ns bound on the unsafe side. Two differences remain:
-
-* Output setup reads up to 0.13 ns more slack at the top (``scan_out[7]`` and ``scan_out[0]`` at the slow corner). For ``ang_data[5]`` the top reads the output 2.69 ns after the clock port, the model's own session 2.69 ns, and sign-off 2.83 ns. About 0.06 ns of that is the slower edge that the port's driver gives the first tree buffer in the layout, which the model, written with an ideal edge at ``core_clk``, does not see. We have not traced the rest.
-* Output hold reads up to 0.18 ns less slack at the top (``scan_out[0]`` at the slow corner). Sign-off gives back the clock reconvergence pessimism of the tree shared by the launching register and the reference register, which a model cannot carry. This side is safe.
+The library revision cost 0.26 ns on that path, every cell 2 to 3% slower, and the views' own extraction 0.05 ns. The driver changes only hold. Clock latency and derates are the same on both sides, and the path set is the same. The views now use the platform's libraries, and on the release layout the slow model reads 0.017 ns less setup slack than sign-off.
 
 Parasitics
 ~~~~~~~~~~
 
-``scripts/spef_capacitance.py`` compares the total capacitance of each net in the slow SPEF handed over with sign-off's slow extraction of the same layout (``1c3d8fa``). Over all 63,800 nets the handed-over file holds 851,888 fF and sign-off's 839,366 fF (+1.5%). The eight largest nets:
+``scripts/spef_capacitance.py`` compares the total capacitance of each net in the slow SPEF handed over with sign-off's slow extraction of the same layout (release, ``ad5a15f``). Over all 65,175 nets the handed-over file holds 857,297 fF and sign-off's 844,407 fF (+1.5%). The eight largest nets:
 
 ===========  ======================  ===================  ============
 Net          Handed over (fF)        Sign-off (fF)        Difference
 ===========  ======================  ===================  ============
-scan_en      466.6                   473.2                -1.4%
-scan_mode    441.2                   453.3                -2.7%
-_3322_       436.9                   442.2                -1.2%
-_3246_       431.8                   434.6                -0.7%
-net5641      425.9                   429.9                -0.9%
-net3361      406.6                   406.5                +0.0%
-_3331_       398.8                   403.4                -1.1%
-_3332_       396.2                   402.0                -1.4%
+net7105      485.1                   488.5                -0.7%
+net2463      456.3                   465.6                -2.0%
+scan_en      451.5                   458.7                -1.6%
+scan_mode    446.4                   456.8                -2.3%
+net2480      435.2                   436.4                -0.3%
+_3322_       424.6                   424.2                +0.1%
+_3313_       415.4                   418.7                -0.8%
+net2481      396.4                   403.0                -1.6%
 ===========  ======================  ===================  ============
 
-The router's extraction keeps capacitance between nets as couplings, and sign-off's gives the same nets couplings of zero. Its largest nets hold 1 to 3% less total capacitance and its whole file 1.5% more. Its files are about 100 MB against sign-off's 77 MB.
+The router's extraction keeps capacitance between nets as couplings, and sign-off's gives the same nets couplings of zero. Its largest nets hold up to 2.3% less total capacitance and its whole file 1.5% more.
 
 Sky130 reference
 ~~~~~~~~~~~~~~~~
@@ -219,14 +241,15 @@ Sky130 reference
 ``make views-sky130`` (also part of ``make views``) writes the synthesized reference netlist ``incheon_qtr_sky130.v`` and ``incheon_qtr_sky130_func_ss_100C_1v60.sdc``, which ``flow/ihp/constraints.tcl`` and ``constraints.py`` write from ``constraints/sky130/func.sdc`` on that netlist. The reference has no clock tree, so its port delays count from the ideal clock edge and the file names no reference pin.
 
 =============================================  ===================================================================
-What holds                                     Run that showed it (netlist of ``1c3d8fa``)
+What holds                                     Run that showed it (synthesized netlist of the release, ``ad5a15f``)
 =============================================  ===================================================================
 No unresolved instance                         ``scripts/check_resolved.py`` in ``make views-sky130``: 41,017
-                                               instances, all resolved; sign-off ``--only size``: 2 of 2 passed
-Every constraint matches an object             sign-off ``--early`` on the synthesized netlist: sdc 13 of 13,
-                                               constrained 12 of 12, exceptions 3 of 3 passed
-The bench passes on the netlist                sign-off ``--only gatesim``: all nine bench runs pass on the
-                                               synthesized netlist from three random starts and from all ones
-                                               (9 of 10 items, the tenth is the final netlist, which the
-                                               reference does not have and which stays a pending row)
+                                               instances, all resolved; sign-off's size check: 2 of 2 passed
+Every constraint matches an object             sign-off ``--early`` on the synthesized netlist (``make early``,
+                                               run by CI): sdc, constrained and exceptions pass
+The bench passes on the netlist                sign-off's gate-level check in the whole reference run: all ten
+                                               bench runs pass on the synthesized netlist from three random
+                                               starts and from all ones (10 of 11 items, the eleventh is the
+                                               final netlist, which the reference does not have and which
+                                               stays a pending row)
 =============================================  ===================================================================
