@@ -1,25 +1,27 @@
 name,figure,value
 incheon_qtr,bench_angle_latency_cycles,22
+incheon_qtr,bench_coincident_loop_latency_cycles,45
 incheon_qtr,bench_idle_end_ns,39254
 incheon_qtr,bench_idle_start_ns,11834
 incheon_qtr,bench_loop_latency_cycles,23
 incheon_qtr,bench_samples_per_cycle,1
 incheon_qtr,bench_workload_end_ns,89514
 incheon_qtr,bench_workload_start_ns,3821
-incheon_qtr,cell_area_um2,1.05267e+06
+incheon_qtr,cell_area_um2,1.06775e+06
 incheon_qtr,core_area_um2,3.16951e+06
 incheon_qtr,die_area_um2,3.2856e+06
 incheon_qtr,excepted_endpoints,16802
 incheon_qtr,exceptions,16
-incheon_qtr,hold_slack_ns,0.067986
+incheon_qtr,hold_slack_ns,0.059802
 incheon_qtr,max_delays_ns,8.5
 incheon_qtr,period_ns,8.51
-incheon_qtr,power_mw,80.5666
-incheon_qtr,setup_slack_ns,0.379387
+incheon_qtr,power_mw,81.0051
+incheon_qtr,setup_slack_ns,0.167874
 incheon_qtr,synth_cells,53478
 incheon_qtr,timed_endpoints,50149
-incheon_qtr,wire_length_um,4.55693e+06
+incheon_qtr,wire_length_um,4.58612e+06
 incheon_qtr_sky130,bench_angle_latency_cycles,22
+incheon_qtr_sky130,bench_coincident_loop_latency_cycles,45
 incheon_qtr_sky130,bench_idle_end_ns,47774
 incheon_qtr_sky130,bench_idle_start_ns,15774
 incheon_qtr_sky130,bench_loop_latency_cycles,23
