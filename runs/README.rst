@@ -96,16 +96,6 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,052,400 cells
      - ``signoff_pass.rst``
-   * - shared units in the free corner (not adopted)
-     - ``5c39eec``
-     - global route
-     - +1.06
-     - 0
-     - 
-     - 6 tracks
-     - 
-     - 
-     - ``free_corner_trial.rst``
    * - 30% capacitance margin, whole sign-off (PASS)
      - ``98a5d54``
      - sign-off
@@ -116,6 +106,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,052,675 cells
      - ``signoff_pass.rst``
+   * - shared units in the free corner (not adopted)
+     - ``5c39eec``
+     - global route
+     - +1.06
+     - 0
+     - 
+     - 6 tracks
+     - 
+     - 
+     - ``free_corner_trial.rst``
    * - 640 spare cells and the ECO stage, sign-off in parts
      - ``87624d7``
      - sign-off
@@ -126,3 +126,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,738 cells
      - ``spare_cells_eco.rst``
+   * - release 1.0, clean checkout, ``make signoff`` (record check failed)
+     - ``ad5a15f``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 8 tracks
+     - 0
+     - 1,067,747 cells
+     - ``release_1_0.rst``
+   * - release 1.0, clean checkout, ``make signoff``
+     - ``e5ac57e``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 8 tracks
+     - 0
+     - 1,067,747 cells
+     - ``release_1_0.rst``

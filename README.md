@@ -4,41 +4,48 @@ Incheon-QTR is the quadrant tracking correlator of a laser terminal's pointing A
 
 ![Routed layout, 2220 x 1480 um](doc/images/incheon_qtr.png)
 
-The picture is the final layout's (`make doc/images/incheon_qtr.png` scales it from `make final`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
+The picture is the release layout's (`make doc/images/incheon_qtr.png` scales it from `make final`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
 
-## Status
+## Release 1.0
 
-The IHP block is **signed off**: the whole sign-off run of the layout of commit `98a5d54` ends in `SIGNOFF PASS incheon_qtr` (29 checks passed, none open), and every one of the project's own checks passes on that layout. RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` (the lane count nearest the planned 32,000 cells at the first synthesis) and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`). The sky130 reference is synthesized only, and its run is open on the rows that need a layout.
+Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
+
+RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`).
 
 Closed:
-- Full-size RTL, reference model and self-checking bench (ten runs, every angle word checked bit for bit). All ten pass on the RTL at both kits' periods and on the synthesized and final IHP netlists of the `98a5d54` layout (bench `60614fe`, whose RTL is the same), and the netlists give the same measured loop latency.
-- The IHP flow from synthesis to a routed, filled and merged GDS on the designed floorplan, with scan, the clock tree and the reset and scan-enable trees.
-- The whole sign-off of the `98a5d54` layout passed setup (+0.379 ns, slow), hold (+0.068 ns, fast), both modes, DRC (0), LVS, routing, antennas, the grid, static IR drop (0.083%), power, clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (99.8% of lines, 98.5% of branches), mutants (96.7%, control 100%) and the goals. Record: [runs/signoff_pass.rst](runs/signoff_pass.rst), figures in `runs/signoff.csv`.
-- The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2, the four-state reset simulation on the RTL and the final netlist, and the scan shift through all eight chains.
-- Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, written one session each, and constraints with every value resolved, checked by `checks/views.py` and by a top-level read that compares each port with sign-off; the sky130 reference's netlist and constraints ([doc/integration.rst](doc/integration.rst)).
-- The sky130 reference (commit `98a5d54`) maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants and the goals, and its constraints pass the early check.
+- Full-size RTL, reference model and self-checking testbench (ten runs, every angle word checked bit for bit). All runs pass on the RTL at both kits' periods and on the synthesized and final IHP netlists. The bench measures the loop latency itself, from the angle words, and checks `LOOP_LATENCY` against it.
+- The IHP flow from synthesis to a routed and merged GDS on the designed floorplan, with scan, the clock tree, the reset and scan-enable trees, 640 spare cells and an ECO stage on the routed database.
+- The whole sign-off of the release layout: setup +0.168 ns (func, slow), +1.493 ns (shift, slow), hold +0.060 ns (fast), DRC 0, LVS, routing, antennas, the grid, static IR drop (0.073%), power (81.0 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (100% of lines, 99.8% of branches), mutants (96.7%, control 100%), the goals and the record (figures within 2% of `runs/signoff.csv`).
+- The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
+- Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
+- The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
+- A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
 
 Open (each in [signoff/pending](signoff/pending) with its reason, or below):
-- The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows.
-- The locked planned size (64,000 cells) is twice the specification's 32,000.
-- One mutant survives (`u_frontend.input_valid` never reset). It cannot be seen at the ports. After a core reset the shared clock gate stays shut until a lane is enabled, and the stale sample then reaches the lane two edges after its start, while the lane's start-up code fetch lasts five. The sign-off bench can't check the register from inside, since its design check refuses a bench that reaches into the design and the mutants run on a flat netlist without the register's name.
-- Coverage at `60614fe` is 100% of lines and 99.8% of branches. The one branch missed is the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces. The limit-case run (`test=extremes`) reaches a clearing write of `LOOP_LATENCY` in the same cycle as a latency update, but the ports can't tell that order from a clear just after the update, so the bench only checks that the read gives one of the two legal values.
-- The hand-off models read up to 0.13 ns more output setup slack at a top than sign-off (within the 0.17 ns bound), and the reset ports are not compared, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
+- The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows (22 rows, each with its cause).
+- One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It cannot be seen at the ports, and the sign-off bench may not reach inside the design, so the sign-off's mutant score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
+- One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
+- The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
+- The kit's extra DRC rules have not finished on the release layout. Their own run (`signoff/incheon_qtr_extra_rules.toml`) had not ended after 2.5 hours on one core, and an earlier run on the layout of `98a5d54` found no marker in four of six tiles before its other two ran past 3.5 hours. The main decks are clean.
+- No metal-only fix has been made with the spare cells, and the ECO stage has not met the router's stop on a pin without access point.
+- Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8.51 ns | +0.379 ns setup slack (func), +1.093 ns (shift) | whole sign-off, `98a5d54` |
-| hold, every corner | 0 ns | +0.068 ns (fast) | whole sign-off, `98a5d54` |
-| cells | about 32,000 | 53,478 at synthesis (three lanes) | whole sign-off, `98a5d54` |
-| samples per cycle | at least 1.0 | 1.0 | bench, `98a5d54` |
-| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | bench, measured from the angle words, `60614fe` |
-| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | bench, `98a5d54` |
-| utilization | 52% | 52.16% (2,220 x 1,480 um die) | whole sign-off and own check, `98a5d54` |
-| clock insertion / skew | 2.7 ns / 0.6 ns | 1.97 ns / 0.19 ns (slow), 0.87 ns / 0.08 ns (fast), every sink and the nine SRAM clock pins | own check on the `98a5d54` layout |
-| idle over full-load power | at most 15% | 6.55% (5.10 mW against 77.87 mW of standard cells) | own check on the `98a5d54` layout |
-| static IR drop | at most 3% per rail | 0.083% (0.99 mV) | whole sign-off, `98a5d54` |
+| core clock, slow corner | 8.51 ns | +0.168 ns setup slack (func), +1.493 ns (shift) | whole sign-off, release |
+| hold, every corner | 0 ns | +0.060 ns (fast) | whole sign-off, release |
+| cells | about 32,000 planned; corrected to 53,486 with three lanes | 53,478 at synthesis, 65,511 placed with scan, the trees, repair and 640 spares | whole sign-off, release |
+| samples per cycle | at least 1.0 | 1.0 | bench, release |
+| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | bench (from the angle words) and our check at the lanes, release |
+| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | bench, release |
+| utilization | 52% | 52.63% (2,220 x 1,480 um die) | whole sign-off and own check, release |
+| clock insertion / skew | 2.7 ns / 0.6 ns | 2.118 ns / 0.377 ns (slow), 0.911 ns / 0.146 ns (fast), every sink and the nine SRAM clock pins | own check, release |
+| idle over full-load power | at most 15% | 7.13% (5.58 mW against 78.31 mW of standard cells) | own check, release |
+| static IR drop | at most 3% per rail | 0.073% (0.88 mV) | whole sign-off, release |
+
+"Release" is the clean-checkout build of `e5ac57e`. Its final DEF and netlist equal, byte for byte, those of an earlier clean checkout of `ad5a15f`.
 
 ## Building
 
@@ -46,10 +53,14 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both levels; four-state reset simulation |
-| `make final` | IHP layout through clock tree, routing, fill and GDS |
-| `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulation, scan shift) |
-| `make views` | the block's hand-off views for chip integration, from the final layout |
+| `make ci` | bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both levels; the four-state reset simulation, the valid-stage reset check and the lane latency check on the RTL |
+| `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
+| `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
+| `make views` | the block's and the reference's hand-off views for chip integration, from the final layout and the sign-off run |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc` | the kit's extra DRC rules on the final layout (over an hour on one core a tile) |
+| `make check-selftest` | each own check on its bad inputs |
+
+Every result of the release comes from `make signoff` and then `make views` on a clean checkout.
 
 Test command (what CI runs):
 
