@@ -146,3 +146,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``release_1_0.rst``
+   * - kit's extra DRC rules on the release layout (time-out)
+     - ``ad5a15f``
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - main decks 0, extra rules not finished
+     - 
+     - ``release_1_0.rst``

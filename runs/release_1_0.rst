@@ -37,10 +37,10 @@ Runs
      - ``e5ac57e``
      - 83 s
      - views written, their checks and the top-level read passed at every mode and corner
-   * - the kit's extra DRC rules, ``--only drc``, own ``--out``
+   * - the kit's extra DRC rules, ``--only drc -j 2``, own ``--out``
      - ``ad5a15f``
-     - running
-     - not ended at the time of this record (see below)
+     - 188 min
+     - ``SIGNOFF FAIL``: the extra deck ran past the 180-minute time-out; the main decks found no marker
 
 The first clean-checkout run failed only its record check, because ``runs/signoff.csv`` still held the figures of
 the layout of ``98a5d54`` (setup +0.379 ns against +0.168 ns now) and had no row for the new figure
@@ -143,11 +143,17 @@ dump timing.
 Not run
 -------
 
-- The kit's extra DRC rules. A run of its own on the release layout (``signoff/incheon_qtr_extra_rules.toml``,
-  ``--only drc -j 2``) was started at 06:21 and had not ended after 2.5 hours, the extra deck running over the
-  whole die on one core. Its main decks found no marker. An earlier run of the same file on the layout of
-  ``98a5d54`` (``-j 4``, six tiles) found no marker in the main decks or in four of the six extra-rule tiles, and its
-  other two tiles had not ended after 3.5 hours. No extra-rule marker has been seen, and none has been ruled out.
+- The kit's extra DRC rules did not complete. Their run of its own on the release layout
+  (``signoff/incheon_qtr_extra_rules.toml``, ``--only drc -j 2``) ran the extra deck over the whole die on one core
+  and stopped at the command's time-out::
+
+      ERROR drc          2 of 3 items passed, 11281 s
+              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+  Its main decks (front end, back end, wells) found no marker. An earlier run of the same file on the layout of
+  ``98a5d54`` (``-j 4``) split the extra rules into six groups: four ended with no marker, and groups 0 and 4 met
+  the same time-out. The configuration now sets ``patience = 4`` (twelve hours) for the next run, which needs more
+  time than this session had left. No extra-rule marker has been seen, and none has been ruled out.
 - Density rules, since chip integration fills the whole die.
 - The inside of the SRAM macros, which sign-off compares at their pins (the kit's black boxes).
 - The RTL comparison is a full proof except for 828 of 26,503 compare points, which rest on 20,000 random cycles.

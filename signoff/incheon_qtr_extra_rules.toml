@@ -2,6 +2,9 @@ include = "signoff/incheon_qtr.limits.toml"
 design = "designs/incheon_qtr.json"
 name = "incheon_qtr_extra_rules"
 
+# Two of the six extra-rule groups ran past the default time-out of 180 minutes on one core each on this die
+patience = 4
+
 # The kit's extra DRC rules, which the main configuration leaves out because they run on one core for over an hour
 # on this die. Only drc is run from this file, on the same layout.
 [files]

@@ -26,7 +26,7 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It cannot be seen at the ports, and the sign-off bench may not reach inside the design, so the sign-off's mutant score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
-- The kit's extra DRC rules have not finished on the release layout. Their own run (`signoff/incheon_qtr_extra_rules.toml`) had not ended after 2.5 hours on one core, and an earlier run on the layout of `98a5d54` found no marker in four of six tiles before its other two ran past 3.5 hours. The main decks are clean.
+- The kit's extra DRC rules have not completed. Their own run on the release layout (`signoff/incheon_qtr_extra_rules.toml`) stopped at the command's 180-minute time-out with the extra deck on one core (`SIGNOFF FAIL`, main decks clean), as did two of six rule groups on the layout of `98a5d54`, whose other four found no marker. The configuration now sets a longer patience for a run of up to twelve hours.
 - No metal-only fix has been made with the spare cells, and the ECO stage has not met the router's stop on a pin without access point.
 - Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
 
@@ -57,7 +57,7 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
 | `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
 | `make views` | the block's and the reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc` | the kit's extra DRC rules on the final layout (over an hour on one core a tile) |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc` | the kit's extra DRC rules on the final layout (two of its rule groups take over three hours on one core each) |
 | `make check-selftest` | each own check on its bad inputs |
 
 Every result of the release comes from `make signoff` and then `make views` on a clean checkout.
