@@ -156,3 +156,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - main decks 0, extra rules not finished
      - 
      - ``release_1_0.rst``
+   * - bench with the front-end valid register's reset lost (ten runs pass)
+     - ``8ad37ef``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``frontend_valid_mutant.rst``

@@ -23,7 +23,7 @@ Closed:
 
 Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows (22 rows, each with its cause).
-- One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It cannot be seen at the ports, and the sign-off bench may not reach inside the design, so the sign-off's mutant score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
+- One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It is equivalent at the ports: the stale valid bit reaches a lane only at the lane's start, while the code oscillator's start sequence holds the lane's step low, and the bench with that change passes all ten runs ([runs/frontend_valid_mutant.rst](runs/frontend_valid_mutant.rst)). The sign-off's proof does not decide it in time, the design's bench may not reach inside the design, and the mutant runs build every bench against a model without internal names, so the sign-off's score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - The kit's extra DRC rules have not completed. Their own run on the release layout (`signoff/incheon_qtr_extra_rules.toml`) stopped at the command's 180-minute time-out with the extra deck on one core (`SIGNOFF FAIL`, main decks clean), as did two of six rule groups on the layout of `98a5d54`, whose other four found no marker. The configuration now sets a longer patience for a run of up to twelve hours.
