@@ -146,6 +146,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``release_1_0.rst``
+   * - release 1.0 under the release bars (``--release``)
+     - ``8ad37ef``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 8 tracks
+     - 0
+     - 1,067,747 cells
+     - ``release_1_0.rst``
    * - kit's extra DRC rules on the release layout (time-out)
      - ``ad5a15f``
      - DRC

@@ -41,6 +41,11 @@ Runs
      - ``ad5a15f``
      - 188 min
      - ``SIGNOFF FAIL``: the extra deck ran past the 180-minute time-out; the main decks found no marker
+   * - ``signoff run signoff/incheon_qtr.toml --release -j 4``, own ``--out``, on the build of ``e5ac57e``
+     - ``8ad37ef``
+     - 43 min
+     - ``SIGNOFF PASS incheon_qtr`` (30 passed) under the release bars, where no item may stay open; the kit's
+       extra rules are left out of a release of over 10,000 cells
 
 The first clean-checkout run failed only its record check, because ``runs/signoff.csv`` still held the figures of
 the layout of ``98a5d54`` (setup +0.379 ns against +0.168 ns now) and had no row for the new figure
@@ -57,6 +62,15 @@ differs only in the time stamps of its library and structure headers. Its sign-o
     PASS  mutants      2 of 2 items passed
             note: survivor 12 (all): rtl/qtr_frontend.sv:21: u_frontend.input_valid is never reset
     PASS  record       23 of 23 items passed
+    SIGNOFF PASS incheon_qtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The same layout then passed a run under the release bars, which allow no open item and count only the design's own
+bench for coverage and mutants (``signoff run signoff/incheon_qtr.toml --release -j 4``, from a checkout of
+``8ad37ef`` on the build of ``e5ac57e``)::
+
+    PASS  drc          3 of 3 items passed, 2046 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS incheon_qtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The reference's run ended ``SIGNOFF OPEN incheon_qtr_sky130`` with 8 checks passed (lock, design, size, bench,
