@@ -38,7 +38,7 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views views-sky130 signoff-run signoff-reference signoff FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views views-sky130 signoff-run signoff-reference signoff metal-eco metal-eco-list FORCE
 all: ci
 
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x check-reset-valid check-loop-latency
@@ -93,9 +93,10 @@ RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(STAGE_SETTINGS) NUM_CORES=$(THREAD
 IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_report.tcl flow/ihp/ram_clocks.tcl
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
 IHP_ECO_FILES := flow/ihp/eco.mk flow/ihp/eco.tcl
+IHP_METAL_ECO_FILES := flow/ihp/metal_eco.tcl flow/ihp/metal_eco_session.tcl flow/ihp/spare_buffer_list.tcl
 IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl flow/ihp/extract.tcl flow/ihp/constraints.tcl \
   flow/ihp/constraints.py
-IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
+IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_METAL_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
 
 place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
@@ -208,6 +209,55 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_FINAL_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
 	  openroad -no_init -exit scripts/picture.tcl > $(IHP_FINAL)/picture.log 2>&1 || { tail -20 $(IHP_FINAL)/picture.log; exit 1; }
 	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
+
+# METAL-ONLY ECO
+# A fix after tape-out, given as an ECO list of pin moves, is made on the release database with spare cells and new
+# wires alone. It is routed and written as a flow variant of its own, so the release layout stays as it is. It is not
+# part of ci or signoff.
+METAL_ECO_LIST ?= eco/spare_buffer.eco
+METAL_ECO_VARIANT := metal_eco
+IHP_METAL_ECO := $(BUILD)/ihp/metal_eco
+IHP_METAL_ECO_RESULTS := $(IHP_FLOW)/results/ihp-sg13g2/incheon_qtr/$(METAL_ECO_VARIANT)
+IHP_METAL_ECO_DEF := $(IHP_METAL_ECO)/incheon_qtr.def
+METAL_ECO_CAPACITANCE := slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88
+METAL_ECO_SESSION = METAL_ECO_CAPACITANCE="$(METAL_ECO_CAPACITANCE)" \
+  METAL_ECO_LIBS_slow_1p08V_125C="$(call view_libs,slow_1p08V_125C)" METAL_ECO_LIBS_fast_1p32V_m40C="$(call view_libs,fast_1p32V_m40C)" \
+  METAL_ECO_RULES=$(IHP_PLATFORM)/rcx_patterns.rules METAL_ECO_SDC=constraints/ihp/func.sdc METAL_ECO_BASE=$(IHP_FINAL_DB) \
+  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/ihp/config.mk) \
+  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/ihp/config.mk)
+
+# The demonstration list's rule asks for this much setup slack at the driver of the net that gets the buffer
+METAL_ECO_SLACK := 2.0
+
+metal-eco: $(IHP_METAL_ECO_DEF)
+	@cat $(IHP_METAL_ECO)/summary.txt
+
+# The demonstration list, written again from the release layout by its rule, for comparison with the committed one
+metal-eco-list: $(IHP_FINAL_DEF)
+	mkdir -p $(IHP_METAL_ECO)/list
+	$(METAL_ECO_SESSION) METAL_ECO_OUT=$(IHP_METAL_ECO)/list METAL_ECO_LIST=$(IHP_METAL_ECO)/list/spare_buffer.eco \
+	  METAL_ECO_SLACK=$(METAL_ECO_SLACK) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/spare_buffer_list.tcl \
+	  > $(IHP_METAL_ECO)/list/list.log 2>&1 || { tail -20 $(IHP_METAL_ECO)/list/list.log; exit 1; }
+	diff $(IHP_METAL_ECO)/list/spare_buffer.eco eco/spare_buffer.eco
+
+$(IHP_METAL_ECO)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
+	@$(STAMP) $@ "$(METAL_ECO_CAPACITANCE)" $(IHP_FINAL_DB) $(METAL_ECO_LIST) flow/ihp/metal_eco.tcl flow/ihp/metal_eco_session.tcl \
+	  flow/ihp/global_route.tcl
+
+# The finish stage and the GDS merge of the flow run on the variant's database, as on the release one
+$(IHP_METAL_ECO_DEF): $(IHP_METAL_ECO)/inputs.sha256
+	rm -rf $(IHP_METAL_ECO_RESULTS) $(IHP_METAL_ECO)/incheon_qtr.*
+	mkdir -p $(IHP_METAL_ECO_RESULTS)
+	$(METAL_ECO_SESSION) METAL_ECO_OUT=$(IHP_METAL_ECO) METAL_ECO_LIST=$(METAL_ECO_LIST) \
+	  METAL_ECO_RESULT=$(IHP_METAL_ECO_RESULTS)/6_1_fill.odb $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/metal_eco.tcl \
+	  > $(IHP_METAL_ECO)/eco.log 2>&1 || { grep -E "Error|ERROR|metal ECO" $(IHP_METAL_ECO)/eco.log | tail -20; exit 1; }
+	cp $(IHP_RESULTS)/6_final.sdc $(IHP_METAL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(IHP_RESULTS)/6_final.sdc $(IHP_METAL_ECO_RESULTS)/6_final.sdc
+	$(RUN_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds > $(IHP_METAL_ECO)/flow.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(IHP_METAL_ECO)/flow.log | tail -20; exit 1; }
+	cp $(IHP_METAL_ECO_RESULTS)/6_final.v $(IHP_METAL_ECO)/incheon_qtr.v
+	cp $(IHP_METAL_ECO_RESULTS)/6_final.gds $(IHP_METAL_ECO)/incheon_qtr.gds
+	cp $(IHP_METAL_ECO_RESULTS)/6_final.def $@
 
 # HAND-OFF VIEWS
 # One session for each mode and corner with only that corner's libraries, because a session with several corners
