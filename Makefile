@@ -38,7 +38,7 @@ SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_s
 IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
 SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views views-sky130 signoff-run signoff-reference signoff metal-eco metal-eco-list FORCE
+.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views views-sky130 signoff-run signoff-reference signoff metal-eco metal-eco-list signoff-metal-eco FORCE
 all: ci
 
 ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x check-reset-valid check-loop-latency
@@ -264,6 +264,12 @@ $(IHP_METAL_ECO)/metal_only.txt: $(IHP_METAL_ECO_DEF) checks/metal_only.py
 	  --base-gds $(IHP_FINAL)/incheon_qtr.gds --eco-gds $(IHP_METAL_ECO)/incheon_qtr.gds \
 	  --layer-map $(CHECK_KLAYOUT_TECH)/sg13g2.map --layer-names $(CHECK_KLAYOUT_TECH)/sg13g2.lyp > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
+
+# Sign-off of the changed layout on the items that a metal-only change can move, and on the ECO's own targets, whose
+# check also reads the bench's figures
+signoff-metal-eco: $(IHP_METAL_ECO)/metal_only.txt
+	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
+	  --out $(BUILD)/signoff/metal_eco
 
 # HAND-OFF VIEWS
 # One session for each mode and corner with only that corner's libraries, because a session with several corners
