@@ -96,8 +96,9 @@ foreach instance $cleared {
 }
 
 # NETS AFTER THE EDITS
-# A net left with its driver alone, such as a freed tie net, is removed, which leaves the tie cell's output open like
-# those of the unused spares. Every other touched net must have one driver and at least one load.
+# A freed tie net keeps its tie cell as driver, without load or wire. Removing the net would leave the tie cell with
+# no connection at all, and the sign-off's frozen check then counts it as a removed cell. A net left with no pin is
+# removed, and every other touched net must have one driver and at least one load.
 set freed {}
 set rerouted {}
 dict for {name _} $touched {
@@ -112,20 +113,14 @@ dict for {name _} $touched {
   }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   if {!$loads && $drivers <= 1} {
-    set held {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] isDoNotTouch]} { lappend held [$iterm getInst] }
-    }
-    foreach instance $held { $instance setDoNotTouch 0 }
-    odb::dbNet_destroy $net
-    foreach instance $held { $instance setDoNotTouch 1 }
+    if {!$drivers} { odb::dbNet_destroy $net }
     lappend freed $name
     continue
   }
   if {$drivers != 1} { error "metal ECO: net $name has $drivers drivers after the edits" }
   lappend rerouted $name
 }
-note $summary "pins moved [llength $edits], nets added [llength $new_nets], nets removed [llength $freed] ([join $freed {, }])"
+note $summary "pins moved [llength $edits], nets added [llength $new_nets], nets freed [llength $freed] ([join $freed {, }])"
 note $summary "nets rerouted [llength $rerouted] ([join $rerouted {, }])"
 
 # ROUTING
