@@ -164,6 +164,7 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_pass,$(call metal_only,eco,eco),metal_only_buffer)
 	@$(call expect_fail,$(call metal_only,eco_moved,eco),metal_only_moved,FAIL instance load_a changed)
 	@$(call expect_fail,$(call metal_only,eco_unlisted,eco),metal_only_unlisted,FAIL net result changed but the list does not name it)
+	@$(call expect_fail,$(call metal_only,eco_tie_open,eco),metal_only_tie_open,FAIL instance spare_0_tie has no connection left)
 	@$(call expect_fail,$(call metal_only,eco,eco_activ),metal_only_activ,FAIL layer 1/0 (Activ.drawing) differs)
 	@$(call expect_fail,$(call metal_only,base,eco),metal_only_not_applied,FAIL net buffer_out is named in the list but unchanged)
 	python3 tests/cases/views_block.py $(SELFTEST)/views

@@ -118,10 +118,15 @@ def check_def(args, new_nets, moves, faults):
     for name in sorted(created - set(new_nets)):
         faults.append(f"net {name} is new but not declared in the list")
     for name in sorted(deleted):
-        # Only a net left with its driver alone, a freed tie net, may go
         moved = {tuple(pin.rsplit("/", 1)) for pin, start, _ in moves if start == name}
-        if len(base_nets[name][0] - moved) > 1:
-            faults.append(f"net {name} is removed but kept loads that the list does not move")
+        if base_nets[name][0] - moved:
+            faults.append(f"net {name} is removed but holds pins that the list does not move")
+
+    # A cell that loses every connection is gone from the netlist, though it stays in the layout
+    connected = {instance for pins, _ in eco_nets.values() for instance, _ in pins}
+    for name in sorted({instance for pins, _ in base_nets.values() for instance, _ in pins} - connected):
+        if name in eco_components:
+            faults.append(f"instance {name} has no connection left")
     print(f"nets: {len(rewired)} rewired, {len(rerouted)} rerouted only, {len(created)} added, {len(deleted)} removed; "
           f"{len(named)} named in the list")
     for label, names in (("rewired", rewired), ("rerouted only", rerouted), ("added", created), ("removed", deleted)):

@@ -28,6 +28,8 @@ ECO_NETS = {
     "result": "( load_a Y ) + USE SIGNAL",
     "buffer_inner": "( spare_0 Y ) ( spare_1 A ) + USE SIGNAL + ROUTED Metal3 ( 21500 5000 ) ( 25000 * )",
     "buffer_out": "( spare_1 Y ) ( load_b A ) + USE SIGNAL + ROUTED Metal3 ( 25500 5000 ) ( 41000 * ) ( * 1000 )",
+    "spare_0_low": "( spare_0_tie L_LO ) + USE SIGNAL",
+    "spare_1_low": "( spare_1_tie L_LO ) + USE SIGNAL",
 }
 ECO_LIST = """# NEW NETS
 net buffer_inner
@@ -73,7 +75,9 @@ write_def("eco", COMPONENTS, ECO_NETS)
 write_gds("base", FRONT_END + BASE_WIRES)
 write_gds("eco", FRONT_END + ECO_WIRES)
 
-# Faults: a load cell moved by one site, a net that the list does not name rerouted, and one more Activ shape
+# Faults: a load cell moved by one site, a net that the list does not name rerouted, a tie cell left without a
+# connection, and one more Activ shape
 write_def("eco_moved", {**COMPONENTS, "load_a": "sg13g2_inv_1 + PLACED ( 20480 0 ) N"}, ECO_NETS)
 write_def("eco_unlisted", COMPONENTS, {**ECO_NETS, "result": "( load_a Y ) + USE SIGNAL + ROUTED Metal2 ( 21000 2000 ) ( 30000 * )"})
+write_def("eco_tie_open", COMPONENTS, {name: text for name, text in ECO_NETS.items() if name != "spare_0_low"})
 write_gds("eco_activ", FRONT_END + ECO_WIRES + [(1, 0, 30, 0, 31, 2)])
