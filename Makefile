@@ -265,10 +265,10 @@ $(IHP_METAL_ECO)/metal_only.txt: $(IHP_METAL_ECO_DEF) checks/metal_only.py
 	  --layer-map $(CHECK_KLAYOUT_TECH)/sg13g2.map --layer-names $(CHECK_KLAYOUT_TECH)/sg13g2.lyp > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
-# Sign-off of the changed layout on the items that a metal-only change can move, and on the ECO's own targets, whose
-# check also reads the bench's figures
+# Sign-off of the changed layout on the items that a metal-only change can move, and on the ECO's own targets. The
+# goals also read the bench's figures and the die area from the placement check.
 signoff-metal-eco: $(IHP_METAL_ECO)/metal_only.txt
-	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
+	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,structure,placement,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_eco
 
 # HAND-OFF VIEWS
