@@ -156,3 +156,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - main decks 0, extra rules not finished
      - 
      - ``release_1_0.rst``
+   * - metal-only ECO, two spare inverters, sign-off in parts (goals failed: tie cells left open)
+     - ``145b011``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 1,067,747 cells
+     - ``metal_only_eco.rst``
+   * - metal-only ECO, two spare inverters, sign-off in parts
+     - ``e7b8758``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 1,067,747 cells
+     - ``metal_only_eco.rst``

@@ -1,0 +1,201 @@
+Metal-only ECO with spare cells
+===============================
+
+We made a metal-only change to the release layout with two spare inverters, as a demonstration of the procedure
+that a fix after tape-out would follow. The change keeps the function, so the sign-off's equivalence, LVS and DRC can
+judge the result. Its ECO list (``eco/spare_buffer.eco``) was written by its rule (``make metal-eco-list``):
+
+- the spare group is the unused one nearest the die centre, ``spare_cross_08`` in the central cross
+- the load is the nearest input of a combinational cell whose net has one driving cell, two or more loads and
+  2.0 ns of setup slack at its driver
+
+The rule chose the load ``u_loop._11519_/A`` on ``u_loop.ip_partial[13]``, 4.56 um from the group. The buffer is
+``spare_cross_08_0`` (``sg13g2_inv_1``) followed by ``spare_cross_08_1`` (``sg13g2_inv_4``):
+
+::
+
+    net eco_spare_buffer_inner
+    net eco_spare_buffer_out
+    move spare_cross_08_0/A spare_cross_08_0_low u_loop.ip_partial\[13\]
+    move spare_cross_08_0/Y - eco_spare_buffer_inner
+    move spare_cross_08_1/A spare_cross_08_1_low eco_spare_buffer_inner
+    move spare_cross_08_1/Y - eco_spare_buffer_out
+    move u_loop._11519_/A u_loop.ip_partial\[13\] eco_spare_buffer_out
+
+The base is the layout that the flow files of the release build. ``make final THREADS=4`` rebuilt it in 4 minutes
+in our own build folder, and its final DEF, netlist and database equal those of an earlier build of the same flow
+files byte for byte. The GDS differs only in its header's time stamp.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Result
+   * - ``make metal-eco-list THREADS=4``
+     - ``1b7952d``
+     - 14 s
+     - the committed list, written again by its rule
+   * - ``make metal-eco THREADS=4``, first layout (script of ``f8840c2`` but one comment)
+     - ``f8840c2``
+     - 6 min
+     - check passed, 0 router and 0 antenna violations
+   * - ``make signoff-metal-eco``, first layout
+     - ``145b011``
+     - 31 min
+     - ``SIGNOFF FAIL``: goals (2 cells removed, no die area figure)
+   * - ``make metal-eco THREADS=4``
+     - ``e5886cf``
+     - 5 min
+     - check passed, 0 router and 0 antenna violations
+   * - ``make signoff-metal-eco``
+     - ``e7b8758``
+     - 28 min
+     - ``SIGNOFF PARTIAL``: the 12 checks run all passed
+   * - ``make check-selftest``
+     - ``e7b8758``
+     - 44 s
+     - every check failed its bad inputs, the metal-only check on five
+
+The ECO script itself takes about 20 seconds: extraction, an incremental global route of the three changed nets and a
+detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the metal-only check
+takes 5 minutes and 3 GB, most of it in the XOR of 9 million contact shapes.
+
+ECO and check
+-------------
+
+The script checks every pin against its start net in the list, so a list never lands on another layout. Applied to
+the ECO database a second time, it stopped at once:
+
+::
+
+    Error: metal_eco.tcl, 36 metal ECO: new net eco_spare_buffer_inner exists already
+
+Its summary, with the ECO's own timer (sign-off's capacitance factors and derates, func mode):
+
+::
+
+    pins moved 5, nets added 2, nets freed 2 (spare_cross_08_0_low, spare_cross_08_1_low)
+    nets rerouted 3 (u_loop.ip_partial\[13\], eco_spare_buffer_inner, eco_spare_buffer_out)
+    router violations 0, antenna violations 0
+    u_loop._11519_/A setup slack 5.109 ns before, 4.975 ns after; hold slack 0.438 ns before, 0.484 ns after
+
+The metal-only check:
+
+::
+
+    instances: 452542 in the base, 452542 in the ECO, 0 added, 0 removed, 0 changed in master, place, orientation or status
+    die area, pins and supply nets: unchanged
+    nets: 3 rewired, 0 rerouted only, 2 added, 0 removed; 5 named in the list
+      1/0 Activ.drawing: 3544677 shapes in the base, 0 in the XOR
+      5/0 GatPoly.drawing: 2135828 shapes in the base, 0 in the XOR
+      6/0 Cont.drawing: 8962318 shapes in the base, 0 in the XOR
+    front-end layers: 10 compared, metal and via layers 8, 10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134 left out
+    metal only: PASS
+
+The ten compared layers are Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell, TEXT, the diode recognition layer and
+prBoundary, which are all the layers outside the metal stack that the GDS holds.
+
+Freed tie cells
+---------------
+
+The first layout removed the two freed tie nets. Its frozen check passed every item, but it counted the two tie
+cells as removed, since they had no connection left in the netlist, and our own target of no removed cell failed:
+
+::
+
+    FAIL  goals        6 of 8 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+            fail cells_removed: 2 (at most 0)
+
+A freed tie net now keeps its tie cell as driver, with no load and no wire. The GDS is the same as before, and the
+netlist again holds both tie cells on their nets. Our check had passed the first layout. It now also fails a cell
+that has lost every connection, and on the first layout it reports:
+
+::
+
+    FAIL net spare_cross_08_0_low is removed but holds pins that the list does not move
+    FAIL net spare_cross_08_1_low is removed but holds pins that the list does not move
+    FAIL instance spare_cross_08_0_tie has no connection left
+    FAIL instance spare_cross_08_1_tie has no connection left
+
+The die area goal needs the placement check, which the first run left out. The run now takes it and structure too.
+A first configuration also listed the routing layers under the frozen table's ``layers``, which holds the layers that
+must stay unchanged, so five layer items failed on the ECO's own vias and wires. It now freezes ``TopVia1`` and
+``TopMetal1``, the grid's layers above the signal routing.
+
+Sign-off
+--------
+
+The second run (``make signoff-metal-eco`` at ``e7b8758``, ``-j 4``) ran the checks that a metal-only change can move,
+the ECO's own targets and the checks that those targets read. Each one passed:
+
+::
+
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  bench        14 of 14 items passed, 124 s
+    PASS  placement    3 of 3 items passed, 231 s
+    PASS  antenna      1 of 1 items passed, 278 s
+    PASS  electrical   19 of 19 items passed, 326 s
+    PASS  slack        39 of 39 items passed, 327 s
+    PASS  frozen       9 of 9 items passed, 331 s
+    PASS  lvs          11 of 11 items passed, 1008 s
+    PASS  routing      6 of 6 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1662 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PARTIAL incheon_qtr_metal_eco (not signed off): 12 passed; not run: lock, design, coverage, mutants, ...
+
+The frozen check found no change in ports, logic, the clock tree, placement, base layers, pins, outline, ``TopVia1``
+or ``TopMetal1``, and counted 5 nets rerouted: the driver's net, the two new nets and the two freed tie nets. Equiv
+proved the ECO netlist equal to the synthesized one, so the inverter pair keeps the function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release layout
+     - ECO layout
+   * - setup slack, func, slow (ns)
+     - +0.168
+     - +0.168
+   * - setup slack, shift, slow (ns)
+     - +1.493
+     - +1.493
+   * - hold slack, func, fast (ns)
+     - +0.060
+     - +0.060
+   * - setup slack at ``u_loop._11519_/A``, ECO timer (ns)
+     - +5.109
+     - +4.975
+   * - wire length (um)
+     - 4,586,124
+     - 4,586,143
+   * - vias
+     - 511,526
+     - 511,531
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+
+The release figures are from the whole sign-off run of the release layout. The slack of the changed path is far
+from the worst, so every corner's worst slack is unchanged to the picosecond.
+
+Not run
+-------
+
+- Of the sign-off, the ECO layout was not put through rtl, gatesim, crossings, clocks, corners, parasitics, sdc,
+  constrained, exceptions, macros, grid, power and ir, nor through the kit's extra DRC rules.
+- Our own checks (clock tree, scan shift, the netlist reset simulations, TopMetal2, grid current) were not run on it.
+- ``make views`` reads the release database only, so no abstract, timing model or SPEF of the ECO layout was written.
+- The ECO's router never met the stop on a pin without access point. The script does not yet destroy the wires of
+  the nets named in that message and route again.
+- The demonstration keeps the function. A fix that changes it also needs the RTL change as a patch in ``eco/`` and
+  the equivalence against the netlist synthesized from the patched RTL, which we have not tried.
+- The metal-only check compares polygons, not text labels, and does not compare the metal layers with the DEF. The
+  sign-off's DRC check covers the second.
