@@ -8,7 +8,7 @@ The picture is the release layout's (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.0
 
-Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
+Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records, and add the metal-only ECO, which leaves the release layout's inputs as they are. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
 
 RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`).
 
@@ -18,6 +18,7 @@ Closed:
 - The whole sign-off of the release layout: setup +0.168 ns (func, slow), +1.493 ns (shift, slow), hold +0.060 ns (fast), DRC 0, LVS, routing, antennas, the grid, static IR drop (0.073%), power (81.0 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (100% of lines, 99.8% of branches), mutants (96.7%, control 100%), the goals and the record (figures within 2% of `runs/signoff.csv`).
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
 - Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
+- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database, checked to leave every instance and every layer below Metal1 unchanged and to change exactly the listed nets, and signed off on its own configuration with a frozen table ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
 - A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
 
@@ -27,7 +28,8 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - The kit's extra DRC rules have not completed. Their own run on the release layout (`signoff/incheon_qtr_extra_rules.toml`) stopped at the command's 180-minute time-out with the extra deck on one core (`SIGNOFF FAIL`, main decks clean), as did two of six rule groups on the layout of `98a5d54`, whose other four found no marker. The configuration now sets a longer patience for a run of up to twelve hours.
-- No metal-only fix has been made with the spare cells, and the ECO stage has not met the router's stop on a pin without access point.
+- Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
+- The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views.
 - Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
 
 ## Targets
@@ -58,6 +60,8 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 | `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
 | `make views` | the block's and the reference's hand-off views for chip integration, from the final layout and the sign-off run |
 | `signoff run signoff/incheon_qtr_extra_rules.toml --only drc` | the kit's extra DRC rules on the final layout (two of its rule groups take over three hours on one core each) |
+| `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on the release layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the metal-only check |
+| `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make check-selftest` | each own check on its bad inputs |
 
 Every result of the release comes from `make signoff` and then `make views` on a clean checkout.
