@@ -213,7 +213,8 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 # METAL-ONLY ECO
 # A fix after tape-out, given as an ECO list of pin moves, is made on the release database with spare cells and new
 # wires alone. It is routed and written as a flow variant of its own, so the release layout stays as it is, and the
-# check then holds the result to the base layout. It is not part of ci or signoff.
+# check then holds its nets to the list. That the change is metal-only is judged by the sign-off's frozen check in
+# signoff-metal-eco. Neither target is part of ci or signoff.
 METAL_ECO_LIST ?= eco/spare_buffer.eco
 METAL_ECO_VARIANT := metal_eco
 IHP_METAL_ECO := $(BUILD)/ihp/metal_eco
@@ -229,7 +230,7 @@ METAL_ECO_SESSION = METAL_ECO_CAPACITANCE="$(METAL_ECO_CAPACITANCE)" \
 # The demonstration list's rule asks for this much setup slack at the driver of the net that gets the buffer
 METAL_ECO_SLACK := 2.0
 
-metal-eco: $(IHP_METAL_ECO)/metal_only.txt
+metal-eco: $(IHP_METAL_ECO)/eco_list.txt
 	@cat $(IHP_METAL_ECO)/summary.txt $<
 
 # The demonstration list, written again from the release layout by its rule, for comparison with the committed one
@@ -259,15 +260,14 @@ $(IHP_METAL_ECO_DEF): $(IHP_METAL_ECO)/inputs.sha256
 	cp $(IHP_METAL_ECO_RESULTS)/6_final.gds $(IHP_METAL_ECO)/incheon_qtr.gds
 	cp $(IHP_METAL_ECO_RESULTS)/6_final.def $@
 
-$(IHP_METAL_ECO)/metal_only.txt: $(IHP_METAL_ECO_DEF) checks/metal_only.py
-	$(CHECKS_PYTHON) checks/metal_only.py --list $(METAL_ECO_LIST) --base-def $(IHP_FINAL_DEF) --eco-def $(IHP_METAL_ECO_DEF) \
-	  --base-gds $(IHP_FINAL)/incheon_qtr.gds --eco-gds $(IHP_METAL_ECO)/incheon_qtr.gds \
-	  --layer-map $(CHECK_KLAYOUT_TECH)/sg13g2.map --layer-names $(CHECK_KLAYOUT_TECH)/sg13g2.lyp > $@.part || { cat $@.part; exit 1; }
+$(IHP_METAL_ECO)/eco_list.txt: $(IHP_METAL_ECO_DEF) checks/eco_list.py
+	python3 checks/eco_list.py --list $(METAL_ECO_LIST) --base-def $(IHP_FINAL_DEF) --eco-def $(IHP_METAL_ECO_DEF) \
+	  > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 # Sign-off of the changed layout on the items that a metal-only change can move, and on the ECO's own targets. The
 # goals also read the bench's figures and the die area from the placement check.
-signoff-metal-eco: $(IHP_METAL_ECO)/metal_only.txt
+signoff-metal-eco: $(IHP_METAL_ECO)/eco_list.txt
 	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,structure,placement,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_eco
 

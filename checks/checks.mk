@@ -17,7 +17,6 @@ CHECK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(CHECK_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CHECK_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp/shift.sdc
-CHECK_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 .PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
   check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency \
@@ -138,9 +137,8 @@ top_read = python3 checks/top_read.py --block block --netlist $(SELFTEST)/views/
   --constraints $(SELFTEST)/views/block.sdc --reference $(SELFTEST)/views/$2.tsv --clocks clk --bound 0.17 --early-scale 0.904762 \
   --label "block slow" --tool $(LAYOUT_EXE) --out $(SELFTEST)/top_$1_$2
 
-metal_only = $(CHECKS_PYTHON) checks/metal_only.py --list $(SELFTEST)/metal_only/spare_buffer.eco \
-  --base-def $(SELFTEST)/metal_only/base.def --eco-def $(SELFTEST)/metal_only/$1.def --base-gds $(SELFTEST)/metal_only/base.gds \
-  --eco-gds $(SELFTEST)/metal_only/$2.gds --layer-map $(CHECK_KLAYOUT_TECH)/sg13g2.map --layer-names $(CHECK_KLAYOUT_TECH)/sg13g2.lyp
+eco_list = python3 checks/eco_list.py --list $(SELFTEST)/eco_list/spare_buffer.eco --base-def $(SELFTEST)/eco_list/base.def \
+  --eco-def $(SELFTEST)/eco_list/$1.def
 
 check-selftest: $(CHECK_PLACED_DEF)
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
@@ -160,13 +158,12 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_near.gds,topmetal2_near,TM2.bR: 2 places)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_apart.gds,topmetal2_apart,TM2.bR: 0 places)
 	@$(call expect_pass,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_clean.gds,topmetal2_clean)
-	$(CHECKS_PYTHON) tests/cases/metal_only_layouts.py $(SELFTEST)/metal_only
-	@$(call expect_pass,$(call metal_only,eco,eco),metal_only_buffer)
-	@$(call expect_fail,$(call metal_only,eco_moved,eco),metal_only_moved,FAIL instance load_a changed)
-	@$(call expect_fail,$(call metal_only,eco_unlisted,eco),metal_only_unlisted,FAIL net result changed but the list does not name it)
-	@$(call expect_fail,$(call metal_only,eco_tie_open,eco),metal_only_tie_open,FAIL instance spare_0_tie has no connection left)
-	@$(call expect_fail,$(call metal_only,eco,eco_activ),metal_only_activ,FAIL layer 1/0 (Activ.drawing) differs)
-	@$(call expect_fail,$(call metal_only,base,eco),metal_only_not_applied,FAIL net buffer_out is named in the list but unchanged)
+	python3 tests/cases/eco_list_cases.py $(SELFTEST)/eco_list
+	@$(call expect_pass,$(call eco_list,eco),eco_list_buffer)
+	@$(call expect_fail,$(call eco_list,eco_unlisted),eco_list_unlisted,FAIL net result changed but the list does not name it)
+	@$(call expect_fail,$(call eco_list,eco_tie_open),eco_list_tie_open,FAIL instance spare_0_tie has no connection left)
+	@$(call expect_fail,$(call eco_list,base),eco_list_not_applied,FAIL net buffer_out is named in the list but unchanged)
+	@$(call expect_fail,$(call eco_list,eco_cut),eco_list_cut,eco_cut.def has no END NETS)
 	python3 tests/cases/views_block.py $(SELFTEST)/views
 	@$(call expect_pass,$(call check_views,fast),views_block)
 	@$(call expect_fail,$(call check_views,fast_without_q),views_without_port,fast Liberty lacks 1 ports)
