@@ -3,7 +3,9 @@ Metal-only ECO with spare cells
 
 We made a metal-only change to the release layout with two spare inverters, as a demonstration of the procedure
 that a fix after tape-out would follow. The change keeps the function, so the sign-off's equivalence, LVS and DRC can
-judge the result. Its ECO list (``eco/spare_buffer.eco``) was written by its rule (``make metal-eco-list``):
+judge the result. That the change is metal-only, with every cell in its place, the base layers, pins and outline
+unchanged, is judged by the sign-off's frozen check. Our own check holds the ECO database to the ECO list alone. Its
+ECO list (``eco/spare_buffer.eco``) was written by its rule (``make metal-eco-list``):
 
 - the spare group is the unused one nearest the die centre, ``spare_cross_08`` in the central cross
 - the load is the nearest input of a combinational cell whose net has one driving cell, two or more loads and
@@ -43,7 +45,7 @@ Runs
    * - ``make metal-eco THREADS=4``, first layout (script of ``f8840c2`` but one comment)
      - ``f8840c2``
      - 6 min
-     - check passed, 0 router and 0 antenna violations
+     - check of that commit passed, 0 router and 0 antenna violations
    * - ``make signoff-metal-eco``, first layout
      - ``145b011``
      - 31 min
@@ -51,7 +53,7 @@ Runs
    * - ``make metal-eco THREADS=4``
      - ``e5886cf``
      - 5 min
-     - check passed, 0 router and 0 antenna violations
+     - check of that commit passed, 0 router and 0 antenna violations
    * - ``make signoff-metal-eco``
      - ``e7b8758``
      - 28 min
@@ -59,11 +61,24 @@ Runs
    * - ``make check-selftest``
      - ``e7b8758``
      - 44 s
-     - every check failed its bad inputs, the metal-only check on five
+     - every check failed its bad inputs, the check of that commit on five
+   * - ``make metal-eco THREADS=4``, layout of ``e5886cf`` up to date
+     - ``7da08d7``
+     - 13 s
+     - ECO-list check passed
+   * - ECO-list check on the first layout
+     - ``7da08d7``
+     - 9 s
+     - failed, 4 faults
+   * - ``make check-selftest``
+     - ``7da08d7``
+     - 46 s
+     - every check failed its bad inputs, the ECO-list check on four, and passed its good one
 
 The ECO script itself takes about 20 seconds: extraction, an incremental global route of the three changed nets and a
-detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the metal-only check
-takes 5 minutes and 3 GB, most of it in the XOR of 9 million contact shapes.
+detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the ECO-list check
+9 seconds. Up to ``e7b8758`` our check also repeated judgments of the sign-off's frozen check, at a cost of 5 minutes
+and 3 GB. That part was taken out at ``7da08d7``.
 
 ECO and check
 -------------
@@ -84,21 +99,20 @@ Its summary, with the ECO's own timer (sign-off's capacitance factors and derate
     router violations 0, antenna violations 0
     u_loop._11519_/A setup slack 5.109 ns before, 4.975 ns after; hold slack 0.438 ns before, 0.484 ns after
 
-The metal-only check:
+The ECO-list check (``checks/eco_list.py``, at ``7da08d7``) reads the list and the nets of the release and ECO
+DEFs. Every listed pin must stand on its new net, the changed nets must be exactly those the list names and declares,
+a removed net may hold no pin that the list does not move, and no cell may be left without any connection:
 
 ::
 
-    instances: 452542 in the base, 452542 in the ECO, 0 added, 0 removed, 0 changed in master, place, orientation or status
-    die area, pins and supply nets: unchanged
     nets: 3 rewired, 0 rerouted only, 2 added, 0 removed; 5 named in the list
-      1/0 Activ.drawing: 3544677 shapes in the base, 0 in the XOR
-      5/0 GatPoly.drawing: 2135828 shapes in the base, 0 in the XOR
-      6/0 Cont.drawing: 8962318 shapes in the base, 0 in the XOR
-    front-end layers: 10 compared, metal and via layers 8, 10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134 left out
-    metal only: PASS
-
-The ten compared layers are Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell, TEXT, the diode recognition layer and
-prBoundary, which are all the layers outside the metal stack that the GDS holds.
+      rewired: spare_cross_08_0_low
+      rewired: spare_cross_08_1_low
+      rewired: u_loop.ip_partial\[13\]
+      added: eco_spare_buffer_inner
+      added: eco_spare_buffer_out
+    pin moves: 5 in the list
+    ECO list: PASS
 
 Freed tie cells
 ---------------
@@ -113,8 +127,8 @@ cells as removed, since they had no connection left in the netlist, and our own 
             fail cells_removed: 2 (at most 0)
 
 A freed tie net now keeps its tie cell as driver, with no load and no wire. The GDS is the same as before, and the
-netlist again holds both tie cells on their nets. Our check had passed the first layout. It now also fails a cell
-that has lost every connection, and on the first layout it reports:
+netlist again holds both tie cells on their nets. Our check had passed the first layout. Since ``e5886cf`` it also
+fails a cell that has lost every connection, and the ECO-list check of ``7da08d7`` reports on the first layout:
 
 ::
 
@@ -151,9 +165,10 @@ the ECO's own targets and the checks that those targets read. Each one passed:
     PASS  goals        9 of 9 items passed, 0 s
     SIGNOFF PARTIAL incheon_qtr_metal_eco (not signed off): 12 passed; not run: lock, design, coverage, mutants, ...
 
-The frozen check found no change in ports, logic, the clock tree, placement, base layers, pins, outline, ``TopVia1``
-or ``TopMetal1``, and counted 5 nets rerouted: the driver's net, the two new nets and the two freed tie nets. Equiv
-proved the ECO netlist equal to the synthesized one, so the inverter pair keeps the function.
+The frozen check is the one that judges the change metal-only. It found no change in ports, logic, the clock tree,
+placement, base layers, pins, outline, ``TopVia1`` or ``TopMetal1``, and counted 5 nets rerouted: the driver's net,
+the two new nets and the two freed tie nets. Equiv proved the ECO netlist equal to the synthesized one, so the
+inverter pair keeps the function.
 
 .. list-table::
    :header-rows: 1
@@ -197,5 +212,7 @@ Not run
   the nets named in that message and route again.
 - The demonstration keeps the function. A fix that changes it also needs the RTL change as a patch in ``eco/`` and
   the equivalence against the netlist synthesized from the patched RTL, which we have not tried.
-- The metal-only check compares polygons, not text labels, and does not compare the metal layers with the DEF. The
-  sign-off's DRC check covers the second.
+- The ECO-list check reads the connections and routing statements of the DEFs, not the wires' shapes or the GDS.
+  The sign-off's routing, DRC and LVS checks judge those.
+- The sign-off was not run again after ``7da08d7``. That commit changes only our check and its targets, and the ECO layout it read
+  is the one the run of ``e7b8758`` judged.
