@@ -95,7 +95,7 @@ Every group has the same mix, one of each cell and two NAND2 gates. ``make final
 
 Every input of a spare is tied low and its outputs are open. The exception is the flop's clock, which is a leaf of the ungated ``core_clk`` tree, so a spare flop holds 0 until its data and reset pins are taken. The spare flops are on no scan chain. Spares, ties and tie nets are dont_touch, and the database refuses to disconnect a pin of a dont_touch cell or net, so a fix first clears dont_touch on the spare and its tie net.
 
-A metal-only fix changes only the Metal1 to Metal5 and Via1 to Via4 layers of the delivered GDS. ``make metal-eco`` applies an ECO list (``eco/spare_buffer.eco`` is the demonstration) to the release database and writes the DEF, netlist and GDS into ``build/ihp/metal_eco``, then compares them with the release layout's. ``make signoff-metal-eco`` judges the changed layout. The new netlist holds the same instances, with the spares' pins moved and each freed tie cell on a net without load, and the pins and outline are unchanged. Integration therefore takes the new GDS and netlist. ``make views`` reads the release database only, so the abstract, timing models and SPEF of an ECO layout are not yet written.
+A metal-only fix changes only the Metal1 to Metal5 and Via1 to Via4 layers of the delivered GDS. ``make metal-eco`` applies an ECO list (``eco/spare_buffer.eco`` is the demonstration) to the release database and writes the DEF, netlist and GDS into ``build/ihp/metal_eco``, then checks that the DEF's nets carry out exactly the list. ``make signoff-metal-eco`` judges the changed layout, and its frozen check holds the cells, their places, the base layers, pins and outline to the release layout. The new netlist holds the same instances, with the spares' pins moved and each freed tie cell on a net without load, and the pins and outline are unchanged. Integration therefore takes the new GDS and netlist. ``make views`` reads the release database only, so the abstract, timing models and SPEF of an ECO layout are not yet written.
 
 Hand-off views
 --------------

@@ -317,13 +317,16 @@ The spares and their ties are dont_touch, so repair and the ECO leave them alone
 
 The spares are created after the scan chains are stitched, so no chain takes a spare flop. The floorplan check accepts a plain flop only when its name starts with ``spare_`` and its data input is driven by a tie cell.
 
-A metal-only fix is made with ``make metal-eco`` from an ECO list in ``eco/``. The list declares the new nets and moves pins, each from the net it stands on in the release layout to its new net (``-`` for an open pin), so it names every net that changes. The script refuses a pin that is not on its stated net. It takes the spares' pins off their tie nets and routes only the named nets again on the release database. A freed tie net keeps its tie cell as driver, without load or wire, because a tie cell with no connection at all counts as a removed cell in the sign-off's frozen check. No cell is added, moved or resized, and the fill cells stay in place. The result is a flow variant of its own, and the finish stage and GDS merge run on it as on the release layout. Our metal-only check then holds it to the release layout:
+A metal-only fix is made with ``make metal-eco`` from an ECO list in ``eco/``. The list declares the new nets and moves pins, each from the net it stands on in the release layout to its new net (``-`` for an open pin), so it names every net that changes. The script refuses a pin that is not on its stated net. It takes the spares' pins off their tie nets and routes only the named nets again on the release database. A freed tie net keeps its tie cell as driver, without load or wire, because a tie cell with no connection at all counts as a removed cell in the sign-off's frozen check. No cell is added, moved or resized, and the fill cells stay in place. The result is a flow variant of its own, and the finish stage and GDS merge run on it as on the release layout.
 
-- every instance has the same master, place, orientation and status, and none is added or removed
-- every GDS layer below Metal1 (each layer but the kit's metal and via layers) is identical by XOR
-- the nets that changed are exactly those the list names, and each listed pin is on its new net
+The ECO layout has its own sign-off configuration with the locked limits, a frozen table against the release DEF and targets of no added, removed, resized or moved cell. Its frozen check judges that the change is metal-only, with the same cells in the same places (fill included), identical base layers and unchanged ports, logic, clock tree, pins and outline. Our ECO-list check holds the ECO database to the list alone:
 
-The ECO layout has its own sign-off configuration with the locked limits, a frozen table against the release DEF and targets of no added, removed, resized or moved cell. The run record of the metal-only ECO gives the demonstration, a buffer of two spare inverters.
+- each listed pin is on its new net
+- the nets that changed are exactly those the list names, new nets included
+- a removed net holds no pin that the list does not move
+- no cell is left without any connection
+
+The run record of the metal-only ECO gives the demonstration, a buffer of two spare inverters.
 
 ECO stage
 ---------
