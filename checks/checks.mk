@@ -137,6 +137,9 @@ top_read = python3 checks/top_read.py --block block --netlist $(SELFTEST)/views/
   --constraints $(SELFTEST)/views/block.sdc --reference $(SELFTEST)/views/$2.tsv --clocks clk --bound 0.17 --early-scale 0.904762 \
   --label "block slow" --tool $(LAYOUT_EXE) --out $(SELFTEST)/top_$1_$2
 
+eco_list = python3 checks/eco_list.py --list $(SELFTEST)/eco_list/spare_buffer.eco --base-def $(SELFTEST)/eco_list/base.def \
+  --eco-def $(SELFTEST)/eco_list/$1.def
+
 check-selftest: $(CHECK_PLACED_DEF)
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(call expect_fail,env UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=tests/cases/utilization_sparse.def \
@@ -155,6 +158,12 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_near.gds,topmetal2_near,TM2.bR: 2 places)
 	@$(call expect_fail,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_apart.gds,topmetal2_apart,TM2.bR: 0 places)
 	@$(call expect_pass,$(CHECKS_PYTHON) checks/topmetal2.py $(SELFTEST)/topmetal2_clean.gds,topmetal2_clean)
+	python3 tests/cases/eco_list_cases.py $(SELFTEST)/eco_list
+	@$(call expect_pass,$(call eco_list,eco),eco_list_buffer)
+	@$(call expect_fail,$(call eco_list,eco_unlisted),eco_list_unlisted,FAIL net result changed but the list does not name it)
+	@$(call expect_fail,$(call eco_list,eco_tie_open),eco_list_tie_open,FAIL instance spare_0_tie has no connection left)
+	@$(call expect_fail,$(call eco_list,base),eco_list_not_applied,FAIL net buffer_out is named in the list but unchanged)
+	@$(call expect_fail,$(call eco_list,eco_cut),eco_list_cut,eco_cut.def has no END NETS)
 	python3 tests/cases/views_block.py $(SELFTEST)/views
 	@$(call expect_pass,$(call check_views,fast),views_block)
 	@$(call expect_fail,$(call check_views,fast_without_q),views_without_port,fast Liberty lacks 1 ports)

@@ -176,3 +176,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 
      - 
      - ``frontend_valid_mutant.rst``
+   * - metal-only ECO, two spare inverters, sign-off in parts (goals failed: tie cells left open)
+     - ``145b011``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 1,067,747 cells
+     - ``metal_only_eco.rst``
+   * - metal-only ECO, two spare inverters, sign-off in parts
+     - ``e7b8758``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 1,067,747 cells
+     - ``metal_only_eco.rst``
