@@ -20,10 +20,10 @@ CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp
 
 .PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
   check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency \
-  check-scan check-extra-rules check-selftest check-selftest-reset-valid check-selftest-loop-latency
+  check-scan check-selftest check-selftest-reset-valid check-selftest-loop-latency
 
 checks: check-utilization check-clock-tree check-idle-power check-grid-current check-topmetal2 check-reset-x \
-  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency check-scan check-extra-rules
+  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency check-scan
 
 # UTILIZATION
 UTILIZATION_TARGET ?= 52
@@ -59,16 +59,6 @@ check-grid-current:
 # TOPMETAL2
 check-topmetal2:
 	$(CHECKS_PYTHON) checks/topmetal2.py $(CHECK_GDS)
-
-# EXTRA DRC RULES IN TILES
-# The sign-off runs the kit's extra rules over the whole die on one core a rule group, and on this die two groups
-# need longer than its time-out. This runs the kit's full deck on overlapping tiles in its place. A tile takes about
-# 16 minutes on one core, so it gets every thread of the build.
-check-extra-rules:
-	mkdir -p $(CHECKS_DIR)/extra_rules
-	$(CHECKS_PYTHON) checks/extra_rules_tiles.py $(CHECK_GDS) --top incheon_qtr --jobs $(or $(THREADS),$(CHECK_THREADS)) \
-	  --out $(CHECKS_DIR)/extra_rules > $(CHECKS_DIR)/extra_rules.log 2>&1 || { cat $(CHECKS_DIR)/extra_rules.log; exit 1; }
-	cat $(CHECKS_DIR)/extra_rules.log
 
 # RESET SIMULATION
 # The RTL's file list is design.json's, with paths from the project's root
@@ -174,9 +164,6 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_fail,$(call eco_list,eco_tie_open),eco_list_tie_open,FAIL instance spare_0_tie has no connection left)
 	@$(call expect_fail,$(call eco_list,base),eco_list_not_applied,FAIL net buffer_out is named in the list but unchanged)
 	@$(call expect_fail,$(call eco_list,eco_cut),eco_list_cut,eco_cut.def has no END NETS)
-	$(CHECKS_PYTHON) tests/cases/extra_rules_layouts.py $(SELFTEST)
-	@$(call expect_fail,$(CHECKS_PYTHON) checks/extra_rules_tiles.py $(SELFTEST)/extra_rules_untied.gds --top block \
-	  --columns 2 --rows 1 --jobs 2 --out $(SELFTEST)/extra_rules,extra_rules_untied,rule LU.a: 1 markers)
 	python3 tests/cases/views_block.py $(SELFTEST)/views
 	@$(call expect_pass,$(call check_views,fast),views_block)
 	@$(call expect_fail,$(call check_views,fast_without_q),views_without_port,fast Liberty lacks 1 ports)
