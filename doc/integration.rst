@@ -26,6 +26,11 @@ Supplies
 
 The static drop was judged with a TopMetal2 strap of each net every 150 um from y = 75 um (ten feed rows), each feeding every TopMetal1 strap of its net where they cross. With that pitch the whole sign-off run of the layout of commit ``ad5a15f`` gives a worst drop of 0.073% (0.88 mV) at 81.0 mW. The specification allows 3% per rail for the chip and block together, so the block takes under 0.1% and leaves the rest to the chip's grid down to the feed points. A TopMetal2 pitch coarser than 150 um raises the block's share, which must then be judged again. The block draws nothing on TopMetal2, so the chip's straps can run anywhere over it that keeps the kit's TopMetal2 spacing.
 
+Layout checks
+-------------
+
+The sign-off of the release layout passes the kit's main DRC decks, LVS against the database, the antenna check and the routing rules, with the two kinds of SRAM as the kit's black boxes. The kit's extra rules, which the sign-off leaves out of a release of this size, passed in a sign-off run of their own on the same layout with no marker. That run takes 3 h 39 min on this die, most of it in the latch-up rule LU.c on one core, so a chip-level run of the extra rules over the merged GDS can take much longer.
+
 Clocks and timing
 -----------------
 

@@ -166,6 +166,26 @@ One row per run that decided something. Figures are from the run's own reports. 
      - main decks 0, extra rules not finished
      - 
      - ``release_1_0.rst``
+   * - kit's extra DRC rules on the release layout, ``patience = 4``
+     - ``8ad37ef``
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 0, main decks and every extra rule group
+     - 
+     - ``extra_drc_rules.rst``
+   * - our extra DRC rules in 24 tiles, while the sign-off's run went on (withdrawn later)
+     - ``c0ec754``
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``extra_drc_rules.rst``
    * - bench with the front-end valid register's reset lost (ten runs pass)
      - ``8ad37ef``
      - bench

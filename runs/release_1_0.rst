@@ -46,6 +46,10 @@ Runs
      - 43 min
      - ``SIGNOFF PASS incheon_qtr`` (30 passed) under the release bars, where no item may stay open; the kit's
        extra rules are left out of a release of over 10,000 cells
+   * - the kit's extra DRC rules, ``--only drc -j 4``, own ``--out``, ``patience = 4``
+     - ``8ad37ef``
+     - 219 min
+     - ``PASS drc`` (3 of 3 items), no marker in any rule group
 
 The first clean-checkout run failed only its record check, because ``runs/signoff.csv`` still held the figures of
 the layout of ``98a5d54`` (setup +0.379 ns against +0.168 ns now) and had no row for the new figure
@@ -157,17 +161,11 @@ dump timing.
 Not run
 -------
 
-- The kit's extra DRC rules did not complete. Their run of its own on the release layout
+- The kit's extra DRC rules in the release's own runs. Their first run of its own on the release layout
   (``signoff/incheon_qtr_extra_rules.toml``, ``--only drc -j 2``) ran the extra deck over the whole die on one core
-  and stopped at the command's time-out::
-
-      ERROR drc          2 of 3 items passed, 11281 s
-              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
-
-  Its main decks (front end, back end, wells) found no marker. An earlier run of the same file on the layout of
-  ``98a5d54`` (``-j 4``) split the extra rules into six groups: four ended with no marker, and groups 0 and 4 met
-  the same time-out. The configuration now sets ``patience = 4`` (twelve hours) for the next run, which needs more
-  time than this session had left. No extra-rule marker has been seen, and none has been ruled out.
+  and stopped at the command's 180-minute time-out, with the main decks clean. A later run with ``patience = 4`` and
+  ``-j 4`` on the same layout passed (``PASS drc``, 3 h 39 min, no marker in any rule group; record in
+  ``extra_drc_rules.rst``).
 - Density rules, since chip integration fills the whole die.
 - The inside of the SRAM macros, which sign-off compares at their pins (the kit's black boxes).
 - The RTL comparison is a full proof except for 828 of 26,503 compare points, which rest on 20,000 random cycles.

@@ -2,7 +2,7 @@ include = "signoff/incheon_qtr.limits.toml"
 design = "designs/incheon_qtr.json"
 name = "incheon_qtr_extra_rules"
 
-# Two of the six extra-rule groups ran past the default time-out of 180 minutes on one core each on this die
+# The LU.c group takes 3.6 hours on one core on this die, past the default time-out of 180 minutes
 patience = 4
 
 # The kit's extra DRC rules, which the main configuration leaves out because they run on one core for over an hour

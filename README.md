@@ -8,7 +8,7 @@ The picture is the release layout's (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.0
 
-Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records, and add the metal-only ECO and our check of the extra DRC rules, which leave the release layout's inputs as they are. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. The same layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr.toml --release`, `SIGNOFF PASS incheon_qtr`, 30 passed); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
+Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records, and add the metal-only ECO, which leaves the release layout's inputs as they are. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. The same layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr.toml --release`, `SIGNOFF PASS incheon_qtr`, 30 passed); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
 
 RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`).
 
@@ -17,6 +17,7 @@ Closed:
 - The IHP flow from synthesis to a routed and merged GDS on the designed floorplan, with scan, the clock tree, the reset and scan-enable trees, 640 spare cells and an ECO stage on the routed database.
 - The whole sign-off of the release layout: setup +0.168 ns (func, slow), +1.493 ns (shift, slow), hold +0.060 ns (fast), DRC 0, LVS, routing, antennas, the grid, static IR drop (0.073%), power (81.0 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (100% of lines, 99.8% of branches), mutants (96.7%, control 100%), the goals and the record (figures within 2% of `runs/signoff.csv`).
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
+- The kit's extra DRC rules on the release layout, in a sign-off run of their own (`signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 3 h 39 min ([runs/extra_drc_rules.rst](runs/extra_drc_rules.rst)).
 - Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
 - A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
@@ -27,9 +28,9 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It is equivalent at the ports: the stale valid bit reaches a lane only at the lane's start, while the code oscillator's start sequence holds the lane's step low, and the bench with that change passes all ten runs ([runs/frontend_valid_mutant.rst](runs/frontend_valid_mutant.rst)). The sign-off's proof does not decide it in time, the design's bench may not reach inside the design, and the mutant runs build every bench against a model without internal names, so the sign-off's score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
-- The kit's extra DRC rules have not completed. Their own run on the release layout (`signoff/incheon_qtr_extra_rules.toml`) stopped at the command's 180-minute time-out with the extra deck on one core (`SIGNOFF FAIL`, main decks clean), as did two of six rule groups on the layout of `98a5d54`, whose other four found no marker. The configuration now sets a longer patience for a run of up to twelve hours.
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
 - The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views.
+- The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO). The ECO stage's copy was not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
 - Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
 
 ## Targets
@@ -59,12 +60,12 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
 | `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
 | `make views` | the block's and the reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc` | the kit's extra DRC rules on the final layout (two of its rule groups take over three hours on one core each) |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on the final layout (3 h 39 min, most of it in the LU.c group on one core) |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on the release layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make check-selftest` | each own check on its bad inputs |
 
-Every result of the release comes from `make signoff` and then `make views` on a clean checkout.
+Every result of the release comes from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout.
 
 Test command (what CI runs):
 
