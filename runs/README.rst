@@ -186,6 +186,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 
      - ``extra_drc_rules.rst``
+   * - release 1.0 layout rebuilt, clean checkout, ``make signoff``
+     - ``fccf3ad``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 8 tracks
+     - 0
+     - 1,067,747 cells
+     - ``release_1_0.rst``
    * - bench with the front-end valid register's reset lost (ten runs pass)
      - ``8ad37ef``
      - bench

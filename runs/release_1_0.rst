@@ -50,6 +50,11 @@ Runs
      - ``8ad37ef``
      - 219 min
      - ``PASS drc`` (3 of 3 items), no marker in any rule group
+   * - ``make signoff``, clean checkout, empty ``build/`` and HOME
+     - ``fccf3ad``
+     - 50 min
+     - the same final DEF and netlist, byte for byte; ``SIGNOFF PASS incheon_qtr`` (30 passed), reference open on its
+       pending rows only, own checks passed
 
 The first clean-checkout run failed only its record check, because ``runs/signoff.csv`` still held the figures of
 the layout of ``98a5d54`` (setup +0.379 ns against +0.168 ns now) and had no row for the new figure

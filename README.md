@@ -29,8 +29,8 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
-- The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views.
-- The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO). The ECO stage's copy was not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
+- The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views. No fix that changes the function has been tried with the spares.
+- The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO), and the metal-only ECO repeats the ECO stage's summary lines. The ECO stage's copies were not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
 - Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
 
 ## Targets
@@ -65,7 +65,7 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts,
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make check-selftest` | each own check on its bad inputs |
 
-Every result of the release comes from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout.
+Every result of the release comes from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout. A clean checkout of `fccf3ad` with an empty `build/` and an empty HOME then rebuilt the same final DEF and netlist, byte for byte, and its `make signoff` passed again (`SIGNOFF PASS incheon_qtr`, 30 passed, the reference open only on its pending rows, every own check passed, 50 minutes at 8 threads).
 
 Test command (what CI runs):
 
