@@ -7,7 +7,12 @@ read_lef -tech $::env(SYNTH_TECH_LEF)
 read_lef -library {*}$::env(SYNTH_LEFS)
 
 # DESIGN
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+# Each entry of SYNTH_DEFINES (NAME=VALUE, from the design description) is one -define
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_SOURCES)
 
 # Registers keep their source names and polarity, so the equivalence check and the sign-off RTL check pair them by name.
 set_design_rules -same_polarity
