@@ -12,7 +12,6 @@ BUILD := build
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
-include checks/checks.mk
 
 # IHP KIT
 IHP_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -34,56 +33,110 @@ SKY130_TECH_LEF := $(SKY130_STDCELL)/techlef/sky130_fd_sc_hd__nom.tlef
 SKY130_LEFS := $(SKY130_STDCELL)/lef/sky130_fd_sc_hd.lef $(foreach ram,$(SKY130_RAMS),$(SKY130_SRAM)/lef/$(ram).lef)
 SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlclkp*
 
-# SOURCES
-IHP_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr.json)
-SKY130_RTL ?= $(shell python3 scripts/design_files.py designs/incheon_qtr_sky130.json)
+# LEVELS
+# Each level is built by a make of its own: release 1.0 (three lanes) by default, and the four-lane derivative with
+# LEVEL=four_lane, as in 'make LEVEL=four_lane final'. Both read the same RTL; the derivative's design description
+# sets the lane count by a define. The aggregate targets ci, signoff and views run both levels. Release 1.0's
+# synthesis reads the kit's cell library as it did when the release was built; the derivative's synthesis reads the
+# flow platform's, which its layout, sign-off and views read too.
+LEVEL ?= release
+ifeq ($(LEVEL),release)
+IHP_NAME := incheon_qtr
+SKY130_NAME := incheon_qtr_sky130
+IHP_DIR := $(BUILD)/ihp
+SKY130_DIR := $(BUILD)/sky130
+IHP_FLOW_CONFIG := flow/ihp/config.mk
+IHP_SYNTH_LIBS := $(IHP_LIBS)
+IHP_SYNTH_LEFS := $(IHP_LEFS)
+IHP_SYNTH_TECH_LEF := $(IHP_TECH_LEF)
+else ifeq ($(LEVEL),four_lane)
+IHP_NAME := incheon_qtr_four_lane
+SKY130_NAME := incheon_qtr_sky130_four_lane
+IHP_DIR := $(BUILD)/ihp_four_lane
+SKY130_DIR := $(BUILD)/sky130_four_lane
+IHP_FLOW_CONFIG := flow/ihp_four_lane/config.mk
+IHP_SYNTH_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_slow_1p08V_125C.lib)
+IHP_SYNTH_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
+IHP_SYNTH_TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+else
+$(error LEVEL is release or four_lane, not $(LEVEL))
+endif
+IHP_DESIGN := designs/$(IHP_NAME).json
+FUNCTION_RUN := $(if $(filter release,$(LEVEL)),function,function_$(LEVEL))
+SKY130_DESIGN := designs/$(SKY130_NAME).json
+IHP_SIGNOFF := signoff/$(IHP_NAME).toml
+SKY130_SIGNOFF := signoff/$(SKY130_NAME).toml
+IHP_FLOW_DIRS := flow/ihp $(filter-out flow/ihp,$(patsubst %/,%,$(dir $(IHP_FLOW_CONFIG))))
 
-.PHONY: all ci function synth synth-sky130 place check-floorplan equivalence early cts grt route eco final views views-sky130 signoff-run signoff-reference signoff metal-eco metal-eco-list signoff-metal-eco FORCE
+include checks/checks.mk
+
+# SOURCES
+IHP_RTL ?= $(shell python3 scripts/design_files.py $(IHP_DESIGN))
+SKY130_RTL ?= $(shell python3 scripts/design_files.py $(SKY130_DESIGN))
+# The design description's defines, as NAME=VALUE; the release has none
+SYNTH_DEFINES := $(shell python3 scripts/design_files.py --defines $(IHP_DESIGN))
+RTL_DEFINE_FLAGS := $(foreach define,$(SYNTH_DEFINES),-D$(define))
+
+.PHONY: all ci ci-release ci-four-lane function function-bench synth synth-sky130 place check-floorplan equivalence early cts \
+  grt route eco final views views-level views-sky130 signoff-run signoff-reference signoff signoff-level metal-eco \
+  metal-eco-list signoff-metal-eco FORCE
 all: ci
 
-ci: function synth synth-sky130 place check-floorplan equivalence early check-reset-x check-reset-valid check-loop-latency
+# Release 1.0 in full; the derivative's lock, design, bench, synthesis, placement, floorplan check and early sign-off
+ci: ci-release ci-four-lane
+ci-release:
+	$(MAKE) --no-print-directory LEVEL=release function synth synth-sky130 place check-floorplan equivalence early \
+	  check-reset-x check-reset-valid check-loop-latency
+ci-four-lane:
+	$(MAKE) --no-print-directory LEVEL=four_lane function-bench synth synth-sky130 place check-floorplan early
+
+# A flow setting as the flow reads it, with the derivative's settings over those of the release that it includes
+flow_setting = $(shell python3 scripts/flow_settings.py $(IHP_FLOW_CONFIG) $1)
 
 # FUNCTION
 # The bench on the RTL, its coverage and the mutants; misses listed in signoff/pending leave the verdict open, not failed
 function:
-	signoff run signoff/incheon_qtr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(IHP_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(FUNCTION_RUN)
+
+function-bench:
+	signoff run $(IHP_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(FUNCTION_RUN)
 
 # SYNTHESIS
-IHP_SYNTH := $(BUILD)/ihp/synth
+IHP_SYNTH := $(IHP_DIR)/synth
 IHP_NETLIST := $(IHP_SYNTH)/incheon_qtr.v
 synth: $(IHP_NETLIST)
 	@grep -E "cells$$" $(IHP_SYNTH)/cells.rpt
 
 $(IHP_SYNTH)/inputs.sha256: FORCE
 	@test -n "$(IHP_RTL)" || { echo "no IHP sources"; exit 1; }
-	@$(STAMP) $@ "$(IHP_DONT_USE)" $(IHP_RTL) constraints/ihp/func.sdc tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS)
+	@$(STAMP) $@ "$(IHP_DONT_USE)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))" $(IHP_RTL) constraints/ihp/func.sdc tools/synth.tcl $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS)
 
 $(IHP_NETLIST): $(IHP_SYNTH)/inputs.sha256
 	rm -rf $(IHP_SYNTH)/stages
-	$(call synthesize,incheon_qtr,incheon_qtr,$(IHP_SYNTH),constraints/ihp/func.sdc,$(IHP_LIBS),$(IHP_TECH_LEF),$(IHP_LEFS),$(IHP_RTL),$(IHP_DONT_USE))
+	$(call synthesize,incheon_qtr,incheon_qtr,$(IHP_SYNTH),constraints/ihp/func.sdc,$(IHP_SYNTH_LIBS),$(IHP_SYNTH_TECH_LEF),$(IHP_SYNTH_LEFS),$(IHP_RTL),$(IHP_DONT_USE))
 
-SKY130_SYNTH := $(BUILD)/sky130/synth
-SKY130_NETLIST := $(SKY130_SYNTH)/incheon_qtr_sky130.v
+SKY130_SYNTH := $(SKY130_DIR)/synth
+SKY130_NETLIST := $(SKY130_SYNTH)/$(SKY130_NAME).v
 synth-sky130: $(SKY130_NETLIST)
 	@grep -E "cells$$" $(SKY130_SYNTH)/cells.rpt
 
 $(SKY130_SYNTH)/inputs.sha256: FORCE
 	@test -n "$(SKY130_RTL)" || { echo "no sky130 sources"; exit 1; }
-	@$(STAMP) $@ "$(SKY130_DONT_USE)" $(SKY130_RTL) constraints/sky130/func.sdc tools/synth.tcl $(SKY130_LIBS) $(SKY130_LEFS)
+	@$(STAMP) $@ "$(SKY130_DONT_USE)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))" $(SKY130_RTL) constraints/sky130/func.sdc tools/synth.tcl $(SKY130_LIBS) $(SKY130_LEFS)
 
 $(SKY130_NETLIST): $(SKY130_SYNTH)/inputs.sha256
 	rm -rf $(SKY130_SYNTH)/stages
-	$(call synthesize,incheon_qtr,incheon_qtr_sky130,$(SKY130_SYNTH),constraints/sky130/func.sdc,$(SKY130_LIBS),$(SKY130_TECH_LEF),$(SKY130_LEFS),$(SKY130_RTL),$(SKY130_DONT_USE))
+	$(call synthesize,incheon_qtr,$(SKY130_NAME),$(SKY130_SYNTH),constraints/sky130/func.sdc,$(SKY130_LIBS),$(SKY130_TECH_LEF),$(SKY130_LEFS),$(SKY130_RTL),$(SKY130_DONT_USE))
 	python3 scripts/check_resolved.py $@ $(SKY130_LIBS)
 
 # PLACEMENT
-IHP_FLOW := $(BUILD)/ihp/flow
+IHP_FLOW := $(IHP_DIR)/flow
 IHP_RESULTS := $(IHP_FLOW)/results/ihp-sg13g2/incheon_qtr/base
-IHP_PLACE := $(BUILD)/ihp/place
+IHP_PLACE := $(IHP_DIR)/place
 IHP_DEF := $(IHP_PLACE)/incheon_qtr.def
 IHP_PICTURE := $(IHP_PLACE)/incheon_qtr.png
 # The thread count is left out of the stamps, so a run on fewer threads rebuilds nothing
-FLOW_SETTINGS := DESIGN_CONFIG=$(abspath flow/ihp/config.mk) WORK_HOME=$(abspath $(IHP_FLOW)) \
+FLOW_SETTINGS := DESIGN_CONFIG=$(abspath $(IHP_FLOW_CONFIG)) WORK_HOME=$(abspath $(IHP_FLOW)) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(IHP_NETLIST)) QTR_PLACE_DIR=$(abspath $(IHP_PLACE))
 STAGE_SETTINGS := $(FLOW_SETTINGS) CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
@@ -96,7 +149,7 @@ IHP_ECO_FILES := flow/ihp/eco.mk flow/ihp/eco.tcl
 IHP_METAL_ECO_FILES := flow/ihp/metal_eco.tcl flow/ihp/metal_eco_session.tcl flow/ihp/spare_buffer_list.tcl
 IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl flow/ihp/extract.tcl flow/ihp/constraints.tcl \
   flow/ihp/constraints.py
-IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_METAL_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(wildcard flow/ihp/*))
+IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_METAL_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(foreach dir,$(IHP_FLOW_DIRS),$(wildcard $(dir)/*)))
 
 place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
@@ -119,12 +172,14 @@ $(IHP_PICTURE): $(IHP_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IHP_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(IHP_LAYOUT_LEFS)" \
 	  openroad -no_init -exit scripts/picture.tcl > $(IHP_PLACE)/picture.log 2>&1 || { tail -20 $(IHP_PLACE)/picture.log; exit 1; }
 
+# The check reads the flow's settings with the derivative's over the release's that it includes
 check-floorplan: $(IHP_DEF)
-	PLACED_DEF=$(IHP_DEF) PLACED_LEFS="$(IHP_LAYOUT_LEFS)" FLOW_CONFIG=flow/ihp/config.mk \
+	python3 scripts/flow_settings.py $(IHP_FLOW_CONFIG) --all > $(IHP_PLACE)/flow_settings.mk
+	PLACED_DEF=$(IHP_DEF) PLACED_LEFS="$(IHP_LAYOUT_LEFS)" FLOW_CONFIG=$(IHP_PLACE)/flow_settings.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # CLOCK TREE
-IHP_CTS := $(BUILD)/ihp/cts
+IHP_CTS := $(IHP_DIR)/cts
 IHP_CTS_DB := $(IHP_RESULTS)/4_cts.odb
 IHP_REPORTS := $(IHP_FLOW)/reports/ihp-sg13g2/incheon_qtr/base
 cts: $(IHP_CTS_DB)
@@ -139,7 +194,7 @@ $(IHP_CTS_DB): $(IHP_CTS)/inputs.sha256
 	python3 scripts/stage_summary.py cts $(IHP_REPORTS) $(IHP_CTS)/flow.log > $(IHP_CTS)/summary.txt
 
 # GLOBAL ROUTE
-IHP_GRT := $(BUILD)/ihp/grt
+IHP_GRT := $(IHP_DIR)/grt
 IHP_GRT_DB := $(IHP_RESULTS)/5_1_grt.odb
 grt: $(IHP_GRT_DB)
 	@cat $(IHP_GRT)/summary.txt
@@ -154,7 +209,7 @@ $(IHP_GRT_DB): $(IHP_GRT)/inputs.sha256
 	python3 scripts/stage_summary.py grt $(IHP_REPORTS) $(IHP_GRT)/flow.log > $(IHP_GRT)/summary.txt
 
 # DETAILED ROUTE
-IHP_ROUTE := $(BUILD)/ihp/route
+IHP_ROUTE := $(IHP_DIR)/route
 IHP_ROUTE_DB := $(IHP_RESULTS)/5_route.odb
 route: $(IHP_ROUTE_DB)
 	@cat $(IHP_ROUTE)/summary.txt
@@ -171,7 +226,7 @@ $(IHP_ROUTE_DB): $(IHP_ROUTE)/inputs.sha256
 # ECO
 # Repair on the extracted routing runs in the flow's fill step, so the finish stage starts from its database. Only
 # the nets of changed cells are routed again, and a database that needs no repair passes unchanged.
-IHP_ECO := $(BUILD)/ihp/eco
+IHP_ECO := $(IHP_DIR)/eco
 IHP_ECO_DB := $(IHP_RESULTS)/6_1_fill.odb
 eco: $(IHP_ECO_DB)
 	@cat $(IHP_ECO)/summary.txt
@@ -188,7 +243,7 @@ $(IHP_ECO_DB): $(IHP_ECO)/inputs.sha256
 # FINAL VIEWS
 # The final DEF, netlist and GDS (merged with the RAMs' GDS) come from the flow's finish stage, and the picture from
 # the DEF.
-IHP_FINAL := $(BUILD)/ihp/final
+IHP_FINAL := $(IHP_DIR)/final
 IHP_FINAL_DEF := $(IHP_FINAL)/incheon_qtr.def
 final: $(IHP_FINAL)/incheon_qtr.png
 	@cat $(IHP_ECO)/summary.txt $(IHP_FINAL)/summary.txt
@@ -211,21 +266,21 @@ $(IHP_FINAL)/incheon_qtr.png: $(IHP_FINAL_DEF)
 	python3 scripts/stage_summary.py final $(IHP_REPORTS) $(IHP_FINAL)/flow.log > $(IHP_FINAL)/summary.txt
 
 # METAL-ONLY ECO
+ifeq ($(LEVEL),release)
 # A fix after tape-out, given as an ECO list of pin moves, is made on the release database with spare cells and new
 # wires alone. It is routed and written as a flow variant of its own, so the release layout stays as it is, and the
 # check then holds its nets to the list. That the change is metal-only is judged by the sign-off's frozen check in
 # signoff-metal-eco. Neither target is part of ci or signoff.
 METAL_ECO_LIST ?= eco/spare_buffer.eco
 METAL_ECO_VARIANT := metal_eco
-IHP_METAL_ECO := $(BUILD)/ihp/metal_eco
+IHP_METAL_ECO := $(IHP_DIR)/metal_eco
 IHP_METAL_ECO_RESULTS := $(IHP_FLOW)/results/ihp-sg13g2/incheon_qtr/$(METAL_ECO_VARIANT)
 IHP_METAL_ECO_DEF := $(IHP_METAL_ECO)/incheon_qtr.def
 METAL_ECO_CAPACITANCE := slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88
 METAL_ECO_SESSION = METAL_ECO_CAPACITANCE="$(METAL_ECO_CAPACITANCE)" \
   METAL_ECO_LIBS_slow_1p08V_125C="$(call view_libs,slow_1p08V_125C)" METAL_ECO_LIBS_fast_1p32V_m40C="$(call view_libs,fast_1p32V_m40C)" \
   METAL_ECO_RULES=$(IHP_PLATFORM)/rcx_patterns.rules METAL_ECO_SDC=constraints/ihp/func.sdc METAL_ECO_BASE=$(IHP_FINAL_DB) \
-  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/ihp/config.mk) \
-  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/ihp/config.mk)
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)
 
 # The demonstration list's rule asks for this much setup slack at the driver of the net that gets the buffer
 METAL_ECO_SLACK := 2.0
@@ -270,15 +325,16 @@ $(IHP_METAL_ECO)/eco_list.txt: $(IHP_METAL_ECO_DEF) checks/eco_list.py
 signoff-metal-eco: $(IHP_METAL_ECO)/eco_list.txt
 	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,structure,placement,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_eco
+endif
 
 # HAND-OFF VIEWS
 # One session for each mode and corner with only that corner's libraries, because a session with several corners
 # gives the fast model the slow corner's clock-to-output delays. The cell libraries are the flow platform's, which the
 # layout and the sign-off timing use; the kit's own copy is a later revision with slower cells. The kit has one set of
 # extraction rules, so capacitance is scaled for the slow and fast corners by the same factors as in the sign-off timing.
-IHP_VIEWS := $(BUILD)/ihp/views
+IHP_VIEWS := $(IHP_DIR)/views
 IHP_FINAL_DB := $(IHP_RESULTS)/6_final.odb
-IHP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/ihp/config.mk)
+IHP_DIE_AREA := $(call flow_setting,DIE_AREA)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_RAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
@@ -295,12 +351,16 @@ IHP_VIEW_FILES := $(IHP_VIEWS)/incheon_qtr.lef $(IHP_VIEWS)/incheon_qtr.v $(IHP_
 
 # The top-level read compares each port with the sign-off run's timing of the same layout, within 2% of the core
 # period. The resets are left out, because their bound ignores clock latency, which a Liberty arc cannot express.
-VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/incheon_qtr
+VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(IHP_NAME)
 VIEW_BOUND := 0.17
 VIEW_EARLY_SCALE := 0.904762
 VIEW_UNMODELLED := core_rst_n apb_presetn
 
-views: $(IHP_VIEWS)/checked views-sky130
+views:
+	$(MAKE) --no-print-directory LEVEL=release views-level
+	$(MAKE) --no-print-directory LEVEL=four_lane views-level
+
+views-level: $(IHP_VIEWS)/checked views-sky130
 	@cat $<
 
 .SECONDARY: $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/incheon_qtr_$(case).lib $(IHP_VIEWS)/incheon_qtr_$(case).sdc $(IHP_VIEWS)/reference/$(case).tsv)
@@ -374,64 +434,71 @@ $(IHP_VIEWS)/checked: $(IHP_VIEW_FILES) $(foreach case,$(VIEW_CASES),$(IHP_VIEWS
 # SKY130 REFERENCE VIEWS
 # The synthesized netlist and its constraints resolved on it. The reference has no clock tree, so its port delays
 # count from the ideal clock edge.
-SKY130_VIEWS := $(BUILD)/sky130/views
+SKY130_VIEWS := $(SKY130_DIR)/views
 SKY130_CORNER := ss_100C_1v60
-views-sky130: $(SKY130_VIEWS)/incheon_qtr_sky130.v $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).sdc
+views-sky130: $(SKY130_VIEWS)/$(SKY130_NAME).v $(SKY130_VIEWS)/$(SKY130_NAME)_func_$(SKY130_CORNER).sdc
 
-$(SKY130_VIEWS)/incheon_qtr_sky130.v: $(SKY130_NETLIST)
+$(SKY130_VIEWS)/$(SKY130_NAME).v: $(SKY130_NETLIST)
 	mkdir -p $(dir $@)
 	python3 scripts/check_resolved.py $< $(SKY130_LIBS)
 	cp $< $@
 
-$(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).sdc: $(SKY130_NETLIST) constraints/sky130/func.sdc flow/ihp/constraints.tcl flow/ihp/constraints.py
+$(SKY130_VIEWS)/$(SKY130_NAME)_func_$(SKY130_CORNER).sdc: $(SKY130_NETLIST) constraints/sky130/func.sdc flow/ihp/constraints.tcl flow/ihp/constraints.py
 	mkdir -p $(dir $@)
 	VIEWS_NETLIST=$(SKY130_NETLIST) VIEWS_TOP=incheon_qtr VIEWS_LEFS="$(SKY130_TECH_LEF) $(SKY130_LEFS)" VIEWS_LIBS="$(SKY130_LIBS)" \
-	  VIEWS_OUT=$(SKY130_VIEWS) VIEWS_NAME=incheon_qtr_sky130_func_$(SKY130_CORNER) VIEWS_SDC=constraints/sky130/func.sdc \
+	  VIEWS_OUT=$(SKY130_VIEWS) VIEWS_NAME=$(SKY130_NAME)_func_$(SKY130_CORNER) VIEWS_SDC=constraints/sky130/func.sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/constraints.tcl > $(SKY130_VIEWS)/constraints.log 2>&1 \
 	  || { tail -20 $(SKY130_VIEWS)/constraints.log; exit 1; }
-	python3 flow/ihp/constraints.py --source constraints/sky130/func.sdc --written $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).written.sdc \
-	  --arrivals $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).arrivals \
-	  --references $(SKY130_VIEWS)/incheon_qtr_sky130_func_$(SKY130_CORNER).references \
+	python3 flow/ihp/constraints.py --source constraints/sky130/func.sdc --written $(SKY130_VIEWS)/$(SKY130_NAME)_func_$(SKY130_CORNER).written.sdc \
+	  --arrivals $(SKY130_VIEWS)/$(SKY130_NAME)_func_$(SKY130_CORNER).arrivals \
+	  --references $(SKY130_VIEWS)/$(SKY130_NAME)_func_$(SKY130_CORNER).references \
 	  --corner $(SKY130_CORNER) --design "synthesized netlist" --out $@
 
 # README PICTURE
 # The committed picture is the final layout's, scaled down
-doc/images/incheon_qtr.png: $(IHP_FINAL)/incheon_qtr.png
+doc/images/$(IHP_NAME).png: $(IHP_FINAL)/incheon_qtr.png
 	mkdir -p $(dir $@)
 	convert $< -resize 480x -colors 64 $@
 
 # SIGN-OFF
 # A whole run takes tens of minutes and much memory, so it stays out of CI
 signoff-run: $(IHP_FINAL)/incheon_qtr.png
-	signoff run signoff/incheon_qtr.toml -j $(THREADS)
+	signoff run $(IHP_SIGNOFF) -j $(THREADS)
 
 signoff-reference: $(SKY130_NETLIST)
-	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS)
+	signoff run $(SKY130_SIGNOFF) -j $(THREADS)
 
-# Both levels from the committed files, then the checks of the targets that the sign-off command does not measure.
-# Every step runs, and any failure fails the target.
-signoff: $(IHP_FINAL)/incheon_qtr.png $(SKY130_NETLIST)
+# One level's IHP layout and its sky130 reference from the committed files, then the checks of the targets that the
+# sign-off command does not measure. Every step runs, and any failure fails the target.
+signoff-level: $(IHP_FINAL)/incheon_qtr.png $(SKY130_NETLIST)
 	status=0; \
-	signoff run signoff/incheon_qtr.toml -j $(THREADS) || status=1; \
-	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS) || status=1; \
+	signoff run $(IHP_SIGNOFF) -j $(THREADS) || status=1; \
+	signoff run $(SKY130_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# Every level in turn, release 1.0 first; both run even if the first fails
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=release signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=four_lane signoff-level || status=1; \
+	exit $$status
+
 # EQUIVALENCE
-IHP_EQUIVALENCE := $(BUILD)/ihp/equivalence
+IHP_EQUIVALENCE := $(IHP_DIR)/equivalence
 equivalence: $(IHP_EQUIVALENCE)/passed
 
 $(IHP_EQUIVALENCE)/inputs.sha256: FORCE $(IHP_DEF)
-	@$(STAMP) $@ "" $(IHP_RTL) $(IHP_PLACE)/incheon_qtr.v $(IHP_LIBS) tools/tools.mk
+	@$(STAMP) $@ "$(SYNTH_DEFINES)" $(IHP_RTL) $(IHP_PLACE)/incheon_qtr.v $(IHP_SYNTH_LIBS) tools/tools.mk
 
 $(IHP_EQUIVALENCE)/passed: $(IHP_EQUIVALENCE)/inputs.sha256
-	$(call check_equivalence,$(IHP_EQUIVALENCE)/work,incheon_qtr,$(abspath $(IHP_RTL)),$(IHP_PLACE)/incheon_qtr.v,$(IHP_LIBS),$(IHP_SYNTH)/stages)
+	$(call check_equivalence,$(IHP_EQUIVALENCE)/work,incheon_qtr,$(abspath $(IHP_RTL)),$(IHP_PLACE)/incheon_qtr.v,$(IHP_SYNTH_LIBS),$(IHP_SYNTH)/stages)
 	touch $@
 
 # EARLY SIGN-OFF
 early: $(IHP_DEF) $(SKY130_NETLIST)
 	status=0; \
-	signoff run signoff/incheon_qtr.toml -j $(THREADS) --early $(IHP_DEF) --out $(BUILD)/signoff/incheon_qtr.early || status=1; \
-	signoff run signoff/incheon_qtr_sky130.toml -j $(THREADS) --early $(SKY130_NETLIST) --out $(BUILD)/signoff/incheon_qtr_sky130.early || status=1; \
+	signoff run $(IHP_SIGNOFF) -j $(THREADS) --early $(IHP_DEF) --out $(BUILD)/signoff/$(IHP_NAME).early || status=1; \
+	signoff run $(SKY130_SIGNOFF) -j $(THREADS) --early $(SKY130_NETLIST) --out $(BUILD)/signoff/$(SKY130_NAME).early || status=1; \
 	exit $$status

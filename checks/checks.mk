@@ -1,15 +1,17 @@
 # INPUTS
-CHECKS_DIR := build/checks
+# Each level's checks read its own layout and runs; the release keeps the folders that it was signed off with
+CHECKS_DIR = $(if $(filter release,$(LEVEL)),build/checks,build/checks_$(LEVEL))
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CHECK_DEF ?= build/ihp/final/incheon_qtr.def
-CHECK_GDS ?= build/ihp/final/incheon_qtr.gds
-CHECK_NETLIST ?= build/ihp/final/incheon_qtr.v
-CHECK_PLACED_DEF ?= build/ihp/place/incheon_qtr.def
-CHECK_PLACED_NETLIST ?= build/ihp/place/incheon_qtr.v
-SIGNOFF_RUN ?= build/signoff/incheon_qtr
-POWER_IDLE_RUN ?= build/signoff/power_idle
-POWER_FULL_RUN ?= build/signoff/power_full
-CHECK_FLOW_LOG ?= build/ihp/place/flow.log
+CHECK_DEF ?= $(IHP_DIR)/final/incheon_qtr.def
+CHECK_GDS ?= $(IHP_DIR)/final/incheon_qtr.gds
+CHECK_NETLIST ?= $(IHP_DIR)/final/incheon_qtr.v
+CHECK_PLACED_DEF ?= $(IHP_DIR)/place/incheon_qtr.def
+CHECK_PLACED_NETLIST ?= $(IHP_DIR)/place/incheon_qtr.v
+SIGNOFF_RUN ?= build/signoff/$(IHP_NAME)
+POWER_RUNS = $(if $(filter release,$(LEVEL)),build/signoff/power,build/signoff/$(IHP_NAME).power)
+POWER_IDLE_RUN ?= $(POWER_RUNS)_idle
+POWER_FULL_RUN ?= $(POWER_RUNS)_full
+CHECK_FLOW_LOG ?= $(IHP_DIR)/place/flow.log
 CHECK_THREADS ?= 4
 
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -46,8 +48,8 @@ check-clock-tree-placed:
 # IDLE POWER
 # The sign-off command's power check, once for each bench run, on the same layout
 power-runs:
-	signoff run signoff/incheon_qtr.toml --only power -j $(CHECK_THREADS) -D power_test=idle --out $(POWER_IDLE_RUN)
-	signoff run signoff/incheon_qtr.toml --only power -j $(CHECK_THREADS) -D power_test=workload --out $(POWER_FULL_RUN)
+	signoff run $(IHP_SIGNOFF) --only power -j $(CHECK_THREADS) -D power_test=idle --out $(POWER_IDLE_RUN)
+	signoff run $(IHP_SIGNOFF) --only power -j $(CHECK_THREADS) -D power_test=workload --out $(POWER_FULL_RUN)
 
 check-idle-power:
 	python3 checks/idle_power.py $(POWER_IDLE_RUN)/report.json $(POWER_FULL_RUN)/report.json
@@ -64,7 +66,7 @@ check-topmetal2:
 # The RTL's file list is design.json's, with paths from the project's root
 check-reset-x:
 	mkdir -p $(CHECKS_DIR)/reset_x
-	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl.f
+	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl.f
 	$(CHECK_SIM) -f $(CHECKS_DIR)/reset_x/rtl.f --top reset_x_tb > $(CHECKS_DIR)/reset_x/rtl.log 2>&1 \
 	  || { tail -30 $(CHECKS_DIR)/reset_x/rtl.log; exit 1; }
 	tail -1 $(CHECKS_DIR)/reset_x/rtl.log
@@ -82,7 +84,7 @@ RESET_VALID_DIR := $(CHECKS_DIR)/reset_valid
 check-reset-valid:
 	mkdir -p $(RESET_VALID_DIR)/rtl
 	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
-	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_valid_tb.sv > $(RESET_VALID_DIR)/rtl/rtl.f
+	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(RESET_VALID_DIR)/rtl/rtl.f
 	$(CHECK_SIM) -I $(RESET_VALID_DIR)/rtl -f $(RESET_VALID_DIR)/rtl/rtl.f --top reset_valid_tb > $(RESET_VALID_DIR)/rtl/sim.log 2>&1 \
 	  || { tail -30 $(RESET_VALID_DIR)/rtl/sim.log; exit 1; }
 	grep -E "^first sample|passed" $(RESET_VALID_DIR)/rtl/sim.log
@@ -100,7 +102,7 @@ check-reset-valid-netlist:
 # The bench's latency run on the RTL, with a probe bound into the design. The probe is compiled only here, never
 # into the sign-off bench, whose design check refuses references into the design.
 LOOP_LATENCY_DIR := $(CHECKS_DIR)/loop_latency
-LOOP_LATENCY_FILES = $$(python3 scripts/design_files.py designs/incheon_qtr.json) model/qtr_model.sv tb/qtr_tb.sv \
+LOOP_LATENCY_FILES = $$(python3 scripts/design_files.py $(IHP_DESIGN)) model/qtr_model.sv tb/qtr_tb.sv \
   tests/loop_latency_probe.sv
 check-loop-latency:
 	mkdir -p $(LOOP_LATENCY_DIR)
@@ -174,7 +176,7 @@ check-selftest: $(CHECK_PLACED_DEF)
 	@$(call expect_fail,$(call top_read,slow_untimed_q,reference),top_read_no_arc,q setup: no arc in the model)
 	mkdir -p $(SELFTEST)/fault && cp -r rtl tests $(SELFTEST)/fault/
 	patch -s -d $(SELFTEST)/fault -p1 < tests/cases/reset_x_pslverr.patch
-	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv > $(SELFTEST)/fault/rtl.f
+	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_x_tb.sv > $(SELFTEST)/fault/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/fault && $(CHECK_SIM) -f rtl.f --top reset_x_tb),reset_x_pslverr,unknown control outputs)
 	python3 tests/cases/scan_crossed.py $(CHECK_PLACED_NETLIST) $(SELFTEST)/crossed.v
 	python3 checks/scan_chains.py $(CHECK_PLACED_NETLIST) --plusargs $(SELFTEST)/chains.f > $(SELFTEST)/chains.log
@@ -187,7 +189,7 @@ check-selftest-reset-valid:
 	rm -rf $(SELFTEST)/reset_valid && mkdir -p $(SELFTEST)/reset_valid && cp -r rtl tests $(SELFTEST)/reset_valid/
 	patch -s -d $(SELFTEST)/reset_valid -p1 < tests/cases/reset_valid_input.patch
 	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
-	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
+	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/reset_valid && $(CHECK_SIM) -I . -f rtl.f --top reset_valid_tb),reset_valid_input,u_frontend.input_valid is 1 after core edge)
 
 check-selftest-loop-latency:
@@ -195,6 +197,6 @@ check-selftest-loop-latency:
 	patch -s -d $(SELFTEST)/loop_latency -p1 < tests/cases/loop_latency_late_rate.patch
 	printf '%s\n' $(LOOP_LATENCY_FILES) > $(SELFTEST)/loop_latency/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/loop_latency && $(CHECK_SIM) -f rtl.f --top qtr_tb +test=latency),loop_latency_late_rate,the lanes gave 24 and 24)
-	printf '%s\n' $$(python3 scripts/design_files.py designs/incheon_qtr.json) tests/reset_x_tb.sv tests/loop_latency_probe.sv \
+	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_x_tb.sv tests/loop_latency_probe.sv \
 	  > $(SELFTEST)/loop_latency/no_dump.f
 	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/no_dump.f --top reset_x_tb,loop_latency_no_dump,no dump reached its rate load)

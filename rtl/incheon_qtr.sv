@@ -1,7 +1,12 @@
 // Four-beacon quadrant tracking correlator with its APB register interface.
 
+// The lane count is three unless the design description defines QTR_NUM_LANES (four for the four-lane derivative).
+`ifndef QTR_NUM_LANES
+`define QTR_NUM_LANES 3
+`endif
+
 module incheon_qtr #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = `QTR_NUM_LANES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -7,7 +7,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set spare_groups 64
+# 64 groups unless the design's configuration sets QTR_SPARE_GROUPS
+set spare_groups [expr {[info exists ::env(QTR_SPARE_GROUPS)] ? $::env(QTR_SPARE_GROUPS) : 64}]
 set spare_kit {
   sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_dfrbpq_1
