@@ -49,6 +49,7 @@ IHP_FLOW_CONFIG := flow/ihp/config.mk
 IHP_SYNTH_LIBS := $(IHP_LIBS)
 IHP_SYNTH_LEFS := $(IHP_LEFS)
 IHP_SYNTH_TECH_LEF := $(IHP_TECH_LEF)
+CLOCK_RAM_PINS := 9
 else ifeq ($(LEVEL),four_lane)
 IHP_NAME := incheon_qtr_four_lane
 SKY130_NAME := incheon_qtr_sky130_four_lane
@@ -58,6 +59,7 @@ IHP_FLOW_CONFIG := flow/ihp_four_lane/config.mk
 IHP_SYNTH_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_slow_1p08V_125C.lib)
 IHP_SYNTH_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
 IHP_SYNTH_TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+CLOCK_RAM_PINS := 12
 else
 $(error LEVEL is release or four_lane, not $(LEVEL))
 endif

@@ -39,11 +39,11 @@ check-utilization:
 # CLOCK INSERTION AND SKEW
 # The routed layout with the sign-off run's parasitics; the placed one, before routing, with estimates
 check-clock-tree:
-	python3 checks/clock_tree.py --def $(CHECK_DEF) --spef $(SIGNOFF_RUN)/parasitics $(CHECK_MODES) \
+	python3 checks/clock_tree.py --def $(CHECK_DEF) --spef $(SIGNOFF_RUN)/parasitics $(CHECK_MODES) --ram-pins $(CLOCK_RAM_PINS) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree
 
 check-clock-tree-placed:
-	python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree_placed
+	python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --ram-pins $(CLOCK_RAM_PINS) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree_placed
 
 # IDLE POWER
 # The sign-off command's power check, once for each bench run, on the same layout

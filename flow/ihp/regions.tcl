@@ -62,6 +62,16 @@ while {$high - $low > $dbu} {
   if {$fits} { set low $half_band } else { set high $half_band }
 }
 set half_band $low
+
+# A configuration may fix the cross instead. With four lanes the density rule above leaves a cross of about 480 um,
+# which pushes each lane's registers into its corner and lengthens the clock tree; the lanes then fit at a lower
+# density, and the shared units may spill into the quadrants, since the regions are inclusive.
+if {[info exists ::env(QTR_CROSS_WIDTH)]} {
+  set half_band [expr {int(round($::env(QTR_CROSS_WIDTH) * $dbu / 2.0))}]
+  dict for {lane area} $lane_areas {
+    if {[row_area_inside $block [quadrant $core $lane $half_band]] < $area} { error "lane $lane does not fit its quadrant" }
+  }
+}
 puts [format "Rows %.0f um2, cells %.0f um2, central band %.0f um" \
   [expr {$row_area / $dbu / $dbu}] [expr {$total_area / $dbu / $dbu}] [expr {2.0 * $half_band / $dbu}]]
 

@@ -11,3 +11,8 @@ export CORE_AREA = 15 15 2520 1675
 # SPARE CELLS
 # About 1% of the cell count, in groups of ten
 export QTR_SPARE_GROUPS = 84
+
+# LANE REGIONS
+# The cross between the lane regions is held at the release's width, so that the lane registers stay near the clock
+# gates at the centre
+export QTR_CROSS_WIDTH = 250
