@@ -1,7 +1,7 @@
 Incheon-QTR specification
 =========================
 
-Incheon-QTR tracks laser beacons on a quadrant detector, one per correlator lane (three in this build). Each beacon's pseudorandom code BPSK-modulates an electrical subcarrier on the laser intensity. One correlator lane per beacon wipes the subcarrier and the code off the four quadrant samples, a shared loop unit closes each lane's carrier and code loops, and a normalizer turns the lane's sliding-window sums into X and Y angle errors and a beacon power for the mirror controller.
+Incheon-QTR tracks laser beacons on a quadrant detector, one per correlator lane (three in release 1.0, four in the four-lane derivative). Each beacon's pseudorandom code BPSK-modulates an electrical subcarrier on the laser intensity. One correlator lane per beacon wipes the subcarrier and the code off the four quadrant samples, a shared loop unit closes each lane's carrier and code loops, and a normalizer turns the lane's sliding-window sums into X and Y angle errors and a beacon power for the mirror controller.
 
 The block is built on IHP SG13G2 at 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C). A sky130 build of the same RTL at 80 MHz (12.5 ns, ss 1.60 V 100 C) is kept as the synthesized reference. The ports, registers and memory windows are in the interface description (Incheon-QTR interface). This document gives the function, the arithmetic that the reference model follows bit for bit, the cycle budgets, the clocking and reset plan and the floorplan.
 
@@ -11,7 +11,7 @@ Design parameters
 =================  =========  =====================================================
 Parameter          Value      Meaning
 =================  =========  =====================================================
-``NUM_LANES``      3          correlator lanes, 3 to 5 allowed
+``NUM_LANES``      3 or 4     correlator lanes, 3 to 5 allowed
 code length        16..8192   chips per code period, set per lane
 code rate          < 2^17     code NCO step, so at least four samples per chip
 code period        >= 80      samples per code period
@@ -345,6 +345,53 @@ capacitance     5%
 On the layout of commit ``87624d7`` the ECO's worst slacks came within 17 ps (setup) and 5 ps (hold) of sign-off's, so these margins hold about three times that difference.
 
 Each timing repair runs only while its worst slack is under its margin, because hold repair also pads endpoints that already meet it. The fill cells are removed first, and the changed cells are legalized while every other cell is locked. Only the nets of added, resized or moved cells lose their wires, and an incremental global route and a detailed route wire them again, followed by antenna repair when needed and new fill cells. When repair changes no cell, the stage skips rerouting and the routed database goes to the finish stage as it is, with its wires untouched. The stage takes the place of the flow's fill step, since metal fill is left to chip integration.
+
+Four-lane derivative
+--------------------
+
+The derivative tracks four beacons with the eight SRAMs of the memory plan. It is the frozen RTL with ``NUM_LANES`` at 4, laid out on the four-lane floorplan and signed off as a level of its own (``incheon_qtr_four_lane``, with the sky130 reference ``incheon_qtr_sky130_four_lane``). The top module, ports, clocks, modes and resets are those of release 1.0.
+
+Lane count
+~~~~~~~~~~
+
+The top's ``NUM_LANES`` defaults to the macro ``QTR_NUM_LANES``, which is 3 unless defined. Only the derivative's design descriptions define it (``"defines": {"QTR_NUM_LANES": 4}``), and synthesis, the simulator, the equivalence check and the sign-off read the defines from there, so no RTL unit has a second copy. The Makefile builds a level with ``LEVEL=release`` (the default) or ``LEVEL=four_lane``, each in build folders of its own. Release 1.0's netlist and placed database come out byte-identical with the define in place, and its synthesis still reads the kit's cell library, as when it was signed off. The derivative's synthesis, layout, sign-off and views all read the flow platform's library, the revision that the sign-off reads.
+
+Four lanes synthesize to 67,547 cells (1,059,254 um2 of cells beside 800,554 um2 of macros), 10,553 of them flops. Placement with scan, spares and repair held 80,006 cells.
+
+Floorplan
+~~~~~~~~~
+
+- The history RAMs sit at the four corners: lanes 0 and 1 on the north edge (R0, pins facing south), lanes 2 and 3 on the south edge (MX, pins facing north). The gap between each pair, about 1,130 um, carries the APB pins on the north edge and the scan pins on the south edge.
+- The code RAMs are flush with the west edge (lanes 0 and 2) and the east edge (lanes 1 and 3), one 100 um channel inward from their lane's history RAM, with pins facing it. The free edge between them, about 780 um, carries the clock, reset and sample pins in its middle 400 um on the west and the output pins on the east.
+- Lane 3 fills the south-east quadrant. The shared units sit on the central cross, and the six clock gates are fixed at the die centre.
+- The release's density rule for the lane regions widened the cross to 478 um with four lanes, because each lane is a smaller share of the block. The derivative's configuration holds the cross at the release's 250 um instead (``QTR_CROSS_WIDTH``). The lanes then fit their quadrants at a lower density, and the regions are inclusive, so shared cells may spill into them.
+- The grid keeps the release's layers and pitches. The drop is judged with the chip's TopMetal2 straps every 150 um from y = 75 um to 1,575 um, one feed point on each TopMetal1 strap of the same net.
+- Spare cells are about 1% of the cell count: 84 groups of ten cells, spread over the four lane regions and the cross by cell density as in the release. The ECO stage runs on the routed database as in the release.
+
+Outline
+~~~~~~~
+
+The outline was fixed after the clock tree trial below, from the routed placement with scan, spares, the tree and repair. It held 1,384,924 um2 of cells (fill, decap and tap cells left out) and 800,555 um2 of macros, 2,185,479 um2 in all. The plan's die of 2,535 x 1,690 um, with the 15 um inset, gives a core of 2,505 x 1,660 um:
+
+=============  ==================  ==================
+Outline        Die                 Core
+=============  ==================  ==================
+width          2,535 um            2,505 um
+height         1,690 um            1,660 um
+area           4,284,150 um2       4,158,300 um2
+=============  ==================  ==================
+
+That core holds cells and macros at 52.6%. Exactly 52% would need ``(1.5 H - 30) (H - 30) = 4,202,844``, so H of 1,699 um, 9 um taller. We kept the plan's die because the difference lies well inside the floorplan check's 2 points and the clock tree trial was made on it. The die area is a goal of the derivative's sign-off configuration.
+
+Clock tree
+~~~~~~~~~~
+
+The design review's finding D1 asks for at most 2.4 ns of insertion at the slow corner, with margin on the 0.6 ns skew limit, before the outline is fixed. The ``core_clk`` tree reaches 10,561 sinks, twelve SRAM clock pins among them, against 8,301 in the release. A routed tree on the first four-lane placement read 2.367 ns and 0.403 ns of skew with the 478 um cross, and 2.360 ns and 0.343 ns with the cross held at 250 um, which we kept. The run record of the four-lane clock tree trial gives every corner.
+
+Scan
+~~~~
+
+Eight chains as in the release: chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 the ``apb_pclk`` flops. With 10,553 scan flops the core chains hold 1,495 each and chain 7 holds 88. The placed-design check takes its targets from the netlist's own flop count, since it requires the core chains within one flop of each other and every scan flop on a chain.
 
 RTL freeze
 ----------
