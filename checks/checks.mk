@@ -83,7 +83,7 @@ check-reset-x-netlist:
 RESET_VALID_DIR := $(CHECKS_DIR)/reset_valid
 check-reset-valid:
 	mkdir -p $(RESET_VALID_DIR)/rtl
-	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv $(foreach define,$(SYNTH_DEFINES),--define $(define)) --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(RESET_VALID_DIR)/rtl/rtl.f
 	$(CHECK_SIM) -I $(RESET_VALID_DIR)/rtl -f $(RESET_VALID_DIR)/rtl/rtl.f --top reset_valid_tb > $(RESET_VALID_DIR)/rtl/sim.log 2>&1 \
 	  || { tail -30 $(RESET_VALID_DIR)/rtl/sim.log; exit 1; }
@@ -188,9 +188,13 @@ check-selftest: $(CHECK_PLACED_DEF)
 check-selftest-reset-valid:
 	rm -rf $(SELFTEST)/reset_valid && mkdir -p $(SELFTEST)/reset_valid && cp -r rtl tests $(SELFTEST)/reset_valid/
 	patch -s -d $(SELFTEST)/reset_valid -p1 < tests/cases/reset_valid_input.patch
-	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv $(foreach define,$(SYNTH_DEFINES),--define $(define)) --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/reset_valid && $(CHECK_SIM) -I . -f rtl.f --top reset_valid_tb),reset_valid_input,u_frontend.input_valid is 1 after core edge)
+	mkdir -p $(SELFTEST)/reset_valid/three_lanes
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/three_lanes/valid_taps.svh > /dev/null
+	@$(call expect_fail,$(CHECK_SIM) -DQTR_NUM_LANES=4 -I $(SELFTEST)/reset_valid/three_lanes -f $(SELFTEST)/reset_valid/rtl.f \
+	  --top reset_valid_tb,reset_valid_lane_count,the taps name 3)
 
 check-selftest-loop-latency:
 	rm -rf $(SELFTEST)/loop_latency && mkdir -p $(SELFTEST)/loop_latency && cp -r rtl tests tb model $(SELFTEST)/loop_latency/

@@ -153,6 +153,8 @@ module reset_valid_tb;
   endtask
 
   // APB ACCESS
+  logic [31:0] read_data;
+
   task automatic access(input bit write, input bit [15:0] address, input bit [31:0] data);
     int waited = 0;
     @(posedge apb_pclk);
@@ -169,6 +171,7 @@ module reset_valid_tb;
       waited++;
     end while (apb_pready !== 1'b1 && waited < 40);
     if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) fault($sformatf("access to %h did not complete", address));
+    read_data = apb_prdata;
     @(posedge apb_pclk);
     #1;
     apb_psel = 0;
@@ -200,6 +203,11 @@ module reset_valid_tb;
     apb_presetn = 1;
     core_reset_rises();
     repeat (20) @(posedge core_clk);
+
+    // The taps must name every lane that the ID register reports
+    access(0, 16'h0000, 0);
+    if (read_data[7:0] !== 8'(lanes))
+      fault($sformatf("ID reports %0d lanes, the taps name %0d", read_data[7:0], lanes));
     enable_lanes(lanes);
 
     // Core reset alone, mid-traffic with every lane running, at its minimum length

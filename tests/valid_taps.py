@@ -12,12 +12,26 @@ def stages(lanes):
     return listed
 
 
-def rtl_lanes(top):
+def rtl_lanes(top, defines):
+    # A macro default takes its value from --define, else from the file's own `define
     with open(top) as source:
-        match = re.search(r"parameter\s+int\s+NUM_LANES\s*=\s*(\d+)", source.read())
+        text = source.read()
+    match = re.search(r"parameter\s+int\s+NUM_LANES\s*=\s*(\d+|`\w+)", text)
     if not match:
         sys.exit(f"{top}: no NUM_LANES parameter")
-    return int(match.group(1))
+    value = match.group(1)
+    if value.startswith("`"):
+        macro = value[1:]
+        if macro in defines:
+            value = defines[macro]
+        else:
+            fallback = re.search(r"^\s*`define\s+" + re.escape(macro) + r"\s+(\d+)\s*$", text, re.M)
+            if not fallback:
+                sys.exit(f"{top}: NUM_LANES is `{macro}, which neither --define nor the file sets")
+            value = fallback.group(1)
+    if not re.fullmatch(r"\d+", value):
+        sys.exit(f"{top}: NUM_LANES is {value}, not a number")
+    return int(value)
 
 
 def netlist_flops(text, name):
@@ -45,12 +59,15 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", help="top RTL file, for the lane count")
     source.add_argument("--netlist", help="flat netlist")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the design description, as the simulator gets it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    defines = dict(define.split("=", 1) if "=" in define else (define, "1") for define in args.define)
 
     taps = []
     if args.rtl:
-        for name, depth in stages(rtl_lanes(args.rtl)):
+        for name, depth in stages(rtl_lanes(args.rtl, defines)):
             taps.append((name, depth, f"dut.{name}", ""))
     else:
         with open(args.netlist) as netlist:
