@@ -109,7 +109,7 @@ check-loop-latency:
 	printf '%s\n' $(LOOP_LATENCY_FILES) > $(LOOP_LATENCY_DIR)/rtl.f
 	$(CHECK_SIM) -f $(LOOP_LATENCY_DIR)/rtl.f --top qtr_tb +test=latency > $(LOOP_LATENCY_DIR)/latency.log 2>&1 \
 	  || { grep -E "FAIL|ERROR" $(LOOP_LATENCY_DIR)/latency.log | head -30; exit 1; }
-	grep -E "probe: (lane [0-9]+,|LOOP_LATENCY|passed)|^BENCH" $(LOOP_LATENCY_DIR)/latency.log
+	grep -E "probe: (lane [0-9]+,|LOOP_LATENCY|largest|passed)|^BENCH" $(LOOP_LATENCY_DIR)/latency.log
 	grep -q "^BENCH PASS" $(LOOP_LATENCY_DIR)/latency.log
 	grep -q "loop latency probe: passed" $(LOOP_LATENCY_DIR)/latency.log
 
@@ -204,3 +204,5 @@ check-selftest-loop-latency:
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_x_tb.sv tests/loop_latency_probe.sv \
 	  > $(SELFTEST)/loop_latency/no_dump.f
 	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/no_dump.f --top reset_x_tb,loop_latency_no_dump,no dump reached its rate load)
+	printf '%s\n' $(LOOP_LATENCY_FILES) > $(SELFTEST)/loop_latency/workload.f
+	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/workload.f --top qtr_tb +test=workload,loop_latency_no_group,no coincident group of all)

@@ -37,6 +37,7 @@ module loop_latency_probe #(
   dump_kind_t pending_kind [NUM_LANES];
   int         coincident_edge = -1;
   int         coincident_served = 0;       // rate loads so far of the dumps that rose at coincident_edge
+  int         largest_group = 0;           // most rate loads of one coincident group
   int         dumps [NUM_LANES];
   int         loads [NUM_LANES];
   int         discarded [NUM_LANES];
@@ -117,6 +118,7 @@ module loop_latency_probe #(
       COINCIDENT: begin
         expected = PLAN_LATENCY + DIVIDE_SPACING * coincident_served;
         coincident_served++;
+        if (coincident_served > largest_group) largest_group = coincident_served;
         note = $sformatf("coincident, load %0d of the group", coincident_served);
       end
       default: begin
@@ -213,7 +215,10 @@ module loop_latency_probe #(
         $display("loop latency probe: lane %0d, %0d dumps, no rate load, %0d discarded", n, dumps[n], discarded[n]);
       end
     end
+    $display("loop latency probe: largest coincident group %0d dumps, %0d lanes", largest_group, NUM_LANES);
     if (total == 0) fault("no dump reached its rate load");
+    if (largest_group < NUM_LANES)
+      fault($sformatf("no coincident group of all %0d lanes reached its rate loads", NUM_LANES));
     if (reads_compared == 0) fault("no LOOP_LATENCY read to compare");
     if (errors) $error("loop latency probe: %0d failures", errors);
     else $display("loop latency probe: passed, %0d rate loads, %0d LOOP_LATENCY reads agree", total, reads_compared);
