@@ -19,7 +19,7 @@ First review
      - Four lanes end a period together. A loop unit that holds one dump for about 21 cycles gives the fourth lane's word at about cycle 79, far past 32.
      - high
      - The front stage takes one lane every two cycles, the back stage is fed by a queue of ``NUM_LANES`` entries and the normalizer accepts one lane every two cycles. The fourth word leaves at D+24.
-     - ``test=latency`` (``FIGURE angle_latency_cycles``, at most 32): passes, 22 cycles for the last of three coincident period ends
+     - ``test=latency`` (``FIGURE angle_latency_cycles``, at most 32): passes, 22 cycles for the last of three coincident period ends; at the four-lane derivative 24 cycles for the last of four (``0eb50e6``)
    * - 2
      - After reset every lane is disabled and its gate closed. A code write into lane 0's RAM never completes.
      - high

@@ -226,3 +226,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``metal_only_eco.rst``
+   * - four-lane derivative on the RTL: bench, coverage and mutants, own reset and loop latency checks
+     - ``0eb50e6``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``four_lane_function.rst``
