@@ -83,7 +83,7 @@ check-reset-x-netlist:
 RESET_VALID_DIR := $(CHECKS_DIR)/reset_valid
 check-reset-valid:
 	mkdir -p $(RESET_VALID_DIR)/rtl
-	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv $(foreach define,$(SYNTH_DEFINES),--define $(define)) --out $(RESET_VALID_DIR)/rtl/valid_taps.svh
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(RESET_VALID_DIR)/rtl/rtl.f
 	$(CHECK_SIM) -I $(RESET_VALID_DIR)/rtl -f $(RESET_VALID_DIR)/rtl/rtl.f --top reset_valid_tb > $(RESET_VALID_DIR)/rtl/sim.log 2>&1 \
 	  || { tail -30 $(RESET_VALID_DIR)/rtl/sim.log; exit 1; }
@@ -109,7 +109,7 @@ check-loop-latency:
 	printf '%s\n' $(LOOP_LATENCY_FILES) > $(LOOP_LATENCY_DIR)/rtl.f
 	$(CHECK_SIM) -f $(LOOP_LATENCY_DIR)/rtl.f --top qtr_tb +test=latency > $(LOOP_LATENCY_DIR)/latency.log 2>&1 \
 	  || { grep -E "FAIL|ERROR" $(LOOP_LATENCY_DIR)/latency.log | head -30; exit 1; }
-	grep -E "probe: (lane [0-9]+,|LOOP_LATENCY|passed)|^BENCH" $(LOOP_LATENCY_DIR)/latency.log
+	grep -E "probe: (lane [0-9]+,|LOOP_LATENCY|largest|passed)|^BENCH" $(LOOP_LATENCY_DIR)/latency.log
 	grep -q "^BENCH PASS" $(LOOP_LATENCY_DIR)/latency.log
 	grep -q "loop latency probe: passed" $(LOOP_LATENCY_DIR)/latency.log
 
@@ -188,9 +188,13 @@ check-selftest: $(CHECK_PLACED_DEF)
 check-selftest-reset-valid:
 	rm -rf $(SELFTEST)/reset_valid && mkdir -p $(SELFTEST)/reset_valid && cp -r rtl tests $(SELFTEST)/reset_valid/
 	patch -s -d $(SELFTEST)/reset_valid -p1 < tests/cases/reset_valid_input.patch
-	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv $(foreach define,$(SYNTH_DEFINES),--define $(define)) --out $(SELFTEST)/reset_valid/valid_taps.svh > /dev/null
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_valid_tb.sv > $(SELFTEST)/reset_valid/rtl.f
 	@$(call expect_fail,(cd $(SELFTEST)/reset_valid && $(CHECK_SIM) -I . -f rtl.f --top reset_valid_tb),reset_valid_input,u_frontend.input_valid is 1 after core edge)
+	mkdir -p $(SELFTEST)/reset_valid/three_lanes
+	python3 tests/valid_taps.py --rtl rtl/incheon_qtr.sv --out $(SELFTEST)/reset_valid/three_lanes/valid_taps.svh > /dev/null
+	@$(call expect_fail,$(CHECK_SIM) -DQTR_NUM_LANES=4 -I $(SELFTEST)/reset_valid/three_lanes -f $(SELFTEST)/reset_valid/rtl.f \
+	  --top reset_valid_tb,reset_valid_lane_count,the taps name 3)
 
 check-selftest-loop-latency:
 	rm -rf $(SELFTEST)/loop_latency && mkdir -p $(SELFTEST)/loop_latency && cp -r rtl tests tb model $(SELFTEST)/loop_latency/
@@ -200,3 +204,5 @@ check-selftest-loop-latency:
 	printf '%s\n' $$(python3 scripts/design_files.py $(IHP_DESIGN)) tests/reset_x_tb.sv tests/loop_latency_probe.sv \
 	  > $(SELFTEST)/loop_latency/no_dump.f
 	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/no_dump.f --top reset_x_tb,loop_latency_no_dump,no dump reached its rate load)
+	printf '%s\n' $(LOOP_LATENCY_FILES) > $(SELFTEST)/loop_latency/workload.f
+	@$(call expect_fail,$(CHECK_SIM) -f $(SELFTEST)/loop_latency/workload.f --top qtr_tb +test=workload,loop_latency_no_group,no coincident group of all)
