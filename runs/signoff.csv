@@ -29,3 +29,12 @@ incheon_qtr_sky130,bench_samples_per_cycle,1
 incheon_qtr_sky130,bench_workload_end_ns,124554
 incheon_qtr_sky130,bench_workload_start_ns,4563
 incheon_qtr_sky130,synth_cells,41010
+incheon_qtr_sky130_four_lane,bench_angle_latency_cycles,24
+incheon_qtr_sky130_four_lane,bench_coincident_loop_latency_cycles,56
+incheon_qtr_sky130_four_lane,bench_idle_end_ns,49054
+incheon_qtr_sky130_four_lane,bench_idle_start_ns,17054
+incheon_qtr_sky130_four_lane,bench_loop_latency_cycles,23
+incheon_qtr_sky130_four_lane,bench_samples_per_cycle,1
+incheon_qtr_sky130_four_lane,bench_workload_end_ns,125414
+incheon_qtr_sky130_four_lane,bench_workload_start_ns,5425
+incheon_qtr_sky130_four_lane,synth_cells,50903
