@@ -117,6 +117,9 @@ $(IHP_NETLIST): $(IHP_SYNTH)/inputs.sha256
 
 SKY130_SYNTH := $(SKY130_DIR)/synth
 SKY130_NETLIST := $(SKY130_SYNTH)/$(SKY130_NAME).v
+# The reference takes its defines from its own design description, which the sign-off's bench on its netlist reads too
+SKY130_DEFINES := $(shell python3 scripts/design_files.py --defines $(SKY130_DESIGN))
+$(SKY130_SYNTH)/inputs.sha256 $(SKY130_NETLIST): SYNTH_DEFINES := $(SKY130_DEFINES)
 synth-sky130: $(SKY130_NETLIST)
 	@grep -E "cells$$" $(SKY130_SYNTH)/cells.rpt
 
