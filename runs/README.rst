@@ -226,3 +226,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``metal_only_eco.rst``
+   * - four-lane sky130 reference, whole sign-off (open on its pending rows)
+     - ``f70f8dd``
+     - synthesis
+     - -1.29 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2,451,483 with RAMs
+     - ``four_lane_reference.rst``
