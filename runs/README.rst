@@ -236,3 +236,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 
      - 
      - ``four_lane_function.rst``
+   * - four-lane sky130 reference, whole sign-off (open on its pending rows)
+     - ``f70f8dd``
+     - synthesis
+     - -1.29 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2,451,483 with RAMs
+     - ``four_lane_reference.rst``
