@@ -152,7 +152,7 @@ IHP_CTS_FILES := flow/ihp/clock_tree.mk flow/ihp/post_cts.tcl flow/ihp/clock_rep
 IHP_ROUTE_FILES := flow/ihp/route.mk flow/ihp/global_route.tcl flow/ihp/fill_cells.tcl
 IHP_ECO_FILES := flow/ihp/eco.mk flow/ihp/eco.tcl
 IHP_METAL_ECO_FILES := flow/ihp/metal_eco.tcl flow/ihp/metal_eco_session.tcl flow/ihp/spare_buffer_list.tcl
-IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl flow/ihp/extract.tcl flow/ihp/constraints.tcl \
+IHP_VIEW_SCRIPTS := flow/ihp/abstract.tcl flow/ihp/timing_model.tcl flow/ihp/constraints.tcl \
   flow/ihp/constraints.py
 IHP_PLACE_FILES := $(filter-out $(IHP_CTS_FILES) $(IHP_ROUTE_FILES) $(IHP_ECO_FILES) $(IHP_METAL_ECO_FILES) $(IHP_VIEW_SCRIPTS),$(foreach dir,$(IHP_FLOW_DIRS),$(wildcard $(dir)/*)))
 
@@ -335,8 +335,10 @@ endif
 # HAND-OFF VIEWS
 # One session for each mode and corner with only that corner's libraries, because a session with several corners
 # gives the fast model the slow corner's clock-to-output delays. The cell libraries are the flow platform's, which the
-# layout and the sign-off timing use; the kit's own copy is a later revision with slower cells. The kit has one set of
-# extraction rules, so capacitance is scaled for the slow and fast corners by the same factors as in the sign-off timing.
+# layout and the sign-off timing use; the kit's own copy is a later revision with slower cells. The parasitics are the
+# sign-off run's own, one file for each corner. An extraction of our own from the flow's database read 3 to 5% less
+# capacitance and a tenth of the via resistance on long nets, which made the models up to 0.2 ns faster than the
+# sign-off on a scan output.
 IHP_VIEWS := $(IHP_DIR)/views
 IHP_FINAL_DB := $(IHP_RESULTS)/6_final.odb
 IHP_DIE_AREA := $(call flow_setting,DIE_AREA)
@@ -345,7 +347,6 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_RAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
 VIEW_RAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
 VIEW_RAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
-VIEW_CAPACITANCE := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 view_cells = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$1.lib
 view_libs = $(call view_cells,$1) $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_$(VIEW_RAM_CORNER_$1).lib)
 view_mode = $(word 1,$(subst _, ,$1))
@@ -372,16 +373,15 @@ views-level: $(IHP_VIEWS)/checked views-sky130
 
 $(IHP_VIEWS)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
 	@mkdir -p $(IHP_VIEWS)
-	@$(STAMP) $@ "$(VIEW_CASES) $(VIEW_CAPACITANCE)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc constraints/ihp/shift.sdc
+	@$(STAMP) $@ "$(VIEW_CASES)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc constraints/ihp/shift.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF_RUN)/parasitics/$(corner).spef)
 
 $(IHP_VIEWS)/incheon_qtr.lef: $(IHP_VIEWS)/inputs.sha256
 	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
 	  > $(IHP_VIEWS)/abstract.log 2>&1 || { tail -20 $(IHP_VIEWS)/abstract.log; exit 1; }
 
 $(IHP_VIEWS)/extracted: $(IHP_VIEWS)/inputs.sha256
-	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_RULES=$(IHP_PLATFORM)/rcx_patterns.rules VIEWS_CAPACITANCE="$(VIEW_CAPACITANCE)" \
-	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/extract.tcl > $(IHP_VIEWS)/extract.log 2>&1 \
-	  || { tail -20 $(IHP_VIEWS)/extract.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_SIGNOFF_RUN)/parasitics/$(corner).spef $(IHP_VIEWS)/incheon_qtr_$(corner).spef;)
 	touch $@
 
 $(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/extracted

@@ -1,7 +1,7 @@
 Incheon-QTR integration notes
 =============================
 
-These notes are for the chip integrator. The block is a flat hard macro on IHP SG13G2 with three correlator lanes and six SRAMs. Its function, ports and registers are in the specification and the interface description.
+These notes are for the chip integrator. The block is a flat hard macro on IHP SG13G2. Release 1.0 has three correlator lanes and six SRAMs, and the four-lane derivative has four lanes and eight SRAMs with the same ports, clocks and resets. Its function, ports and registers are in the specification and the interface description. The sections below describe release 1.0, and the last section gives the derivative's figures beside the release's.
 
 Outline and pins
 ----------------
@@ -135,7 +135,7 @@ The cell libraries are the flow platform's copies (revision 0.1.3), which the la
 How they are made
 ~~~~~~~~~~~~~~~~~
 
-The abstract comes from ``flow/ihp/abstract.tcl``. ``flow/ihp/extract.tcl`` extracts the routed database once with the platform's rules and writes one SPEF for each corner. The kit has a single set of extraction rules, so the capacitance unit of each file is scaled by the factor above, as the sign-off timing does for its maximum and minimum RC. Resistance is left nominal.
+The abstract comes from ``flow/ihp/abstract.tcl``. The SPEF of each corner is the sign-off run's own extraction of the same layout, with the capacitance factor above in its unit line, and the timing models are written from it.
 
 Each timing model comes from ``flow/ihp/timing_model.tcl`` in a session of its own, with only that corner's libraries loaded, because with several corners in one session the fast model can take the slow corner's clock-to-output delays and hide hold misses at the top. The session reads the mode's constraints (``constraints/ihp/func.sdc`` or ``shift.sdc``) after the clock tree is marked as built, so port budgets count from the mean clock arrival at the registers as in sign-off. It reads them without their ``set_driving_cell`` line. With the driver in, every arc of the model would include the ``sg13g2_buf_4`` at the port, and the chip's own drivers would then be counted twice. The committed files are unchanged, so sign-off and the flow read the driver.
 
@@ -225,22 +225,7 @@ The library revision cost 0.26 ns on that path, every cell 2 to 3% slower, and t
 Parasitics
 ~~~~~~~~~~
 
-``scripts/spef_capacitance.py`` compares the total capacitance of each net in the slow SPEF handed over with sign-off's slow extraction of the same layout (release, ``ad5a15f``). Over all 65,175 nets the handed-over file holds 857,297 fF and sign-off's 844,407 fF (+1.5%). The eight largest nets:
-
-===========  ======================  ===================  ============
-Net          Handed over (fF)        Sign-off (fF)        Difference
-===========  ======================  ===================  ============
-net7105      485.1                   488.5                -0.7%
-net2463      456.3                   465.6                -2.0%
-scan_en      451.5                   458.7                -1.6%
-scan_mode    446.4                   456.8                -2.3%
-net2480      435.2                   436.4                -0.3%
-_3322_       424.6                   424.2                +0.1%
-_3313_       415.4                   418.7                -0.8%
-net2481      396.4                   403.0                -1.6%
-===========  ======================  ===================  ============
-
-The router's extraction keeps capacitance between nets as couplings, and sign-off's gives the same nets couplings of zero. Its largest nets hold up to 2.3% less total capacitance and its whole file 1.5% more.
+The handed-over SPEF is the sign-off's, so the chip reads the parasitics that the block was signed off with. Until the four-lane derivative, the views came from an extraction of our own from the flow's database, with the same rules. On the derivative that extraction gave the models' ``scan_out[7]`` 0.195 ns more setup slack at a top than the sign-off, past the check's 0.17 ns bound. The net behind it runs about 1.6 mm from the APB bridge to the south edge through two small inverters, and two causes added up. The flow's database holds a tenth of each via's resistance in the technology LEF (2 ohm for Via1, where the sign-off sets 20), which accounted for 0.013 ns, and our extraction read 3 to 5% less capacitance on those nets than the sign-off's extraction from the DEF, which accounted for the rest of the flat difference (0.073 ns at the port). With the sign-off's files the same port reads 0.125 ns above the sign-off at the top, which is the part that the model itself adds.
 
 Sky130 reference
 ~~~~~~~~~~~~~~~~
@@ -260,3 +245,58 @@ The bench passes on the netlist                sign-off's gate-level check in th
                                                final netlist, which the reference does not have and which
                                                stays a pending row)
 =============================================  ===================================================================
+
+Four-lane derivative
+--------------------
+
+The derivative (``incheon_qtr_four_lane``) is built with ``make LEVEL=four_lane final`` into ``build/ihp_four_lane`` and its views with ``make LEVEL=four_lane views-level`` into ``build/ihp_four_lane/views``. The module, port list, pin layers, supplies, modes and constraints are those of release 1.0, so a chip can take either. Its figures come from the layout built by the flow files of commit ``1c26e94`` and its whole sign-off run.
+
+======================  ==============================  ==============================
+Item                    Release 1.0                     Four-lane derivative
+======================  ==============================  ==============================
+die                     2,220 x 1,480 um                2,535 x 1,690 um
+SRAMs                   6                               8
+west pins (Metal3)      y = 543 to 935 um               y = 649 to 1,041 um
+east pins (Metal3)      y = 542 to 936 um               y = 648 to 1,042 um
+north pins (Metal2)     x = 725 to 1,495 um             x = 727 to 1,808 um
+south pins (Metal2)     x = 743 to 1,477 um             x = 751 to 1,784 um
+TopMetal1 straps        29 of each net                  33 of each net
+static drop             0.073% at 81.0 mW               0.085% (1.02 mV) at 105.7 mW
+spare cells             640 in 64 groups                840 in 84 groups
+scan chains 0 to 6      1,173 or 1,174 flops            1,495 flops
+scan chain 7            88 flops                        88 flops
+core reset tree         1,177 buffers, 11 levels        2,361 buffers, 21 levels
+======================  ==============================  ==============================
+
+The pins sit on the same edges and in the same order as in release 1.0, each group centred on its edge's free span. The drop was judged with the same TopMetal2 pitch of 150 um, from y = 75 um to 1,575 um (eleven feed rows).
+
+The clock figures are read by our clock tree check with the derivative's sign-off parasitics over every sink, the twelve SRAM clock pins included. The mean arrivals at the registers, from which the port budgets count, are the sign-off's.
+
+==========  ======  ==============  ==========  ================  ==============
+Clock       Corner  Insertion (ns)  Skew (ns)   Flop skew (ns)    Mean arrival
+==========  ======  ==============  ==========  ================  ==============
+core_clk    slow    2.360           0.343       0.206             2.127
+core_clk    typ     1.477           0.190       0.114             1.351
+core_clk    fast    0.994           0.110       0.100             0.919
+apb_pclk    slow    0.505           0.004       0.004             0.480
+apb_pclk    typ     0.317           0.003       0.003             0.301
+apb_pclk    fast    0.213           0.003       0.003             0.202
+==========  ======  ==============  ==========  ================  ==============
+
+Each RAM's read clock arrives before its capture registers, and the read paths keep 1.102 to 1.203 ns (history RAMs) and 2.485 to 2.677 ns (code RAMs) of setup slack at the slow corner.
+
+The spare groups are spread by cell density over the four lane quadrants and the cross, with the same names and mix as in release 1.0:
+
+=============  ======  ==========
+Area           Groups  Cells
+=============  ======  ==========
+``lane0``      11      110
+``lane1``      14      140
+``lane2``      12      120
+``lane3``      13      130
+``cross``      34      340
+total          84      840
+=============  ======  ==========
+
+The derivative's sky130 reference (``incheon_qtr_sky130_four_lane``) is synthesized only, like release 1.0's, and its netlist and resolved constraints are written to ``build/sky130_four_lane/views``.
+
