@@ -246,3 +246,33 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 
      - 2,451,483 with RAMs
      - ``four_lane_reference.rst``
+   * - four-lane clock tree trial, first placement, 478 um cross
+     - ``67f923e``
+     - routed, parasitics extracted
+     - +0.822 (ECO stage)
+     - 0
+     - +0.030 (ECO stage)
+     - 6 tracks
+     - 0 (router)
+     - 2,174,376 with RAMs
+     - ``four_lane_clock_trial.rst``
+   * - four-lane clock tree trial, cross held at 250 um (kept)
+     - ``1c26e94``
+     - routed, parasitics extracted
+     - +0.441 (ECO stage)
+     - 0
+     - +0.039 (ECO stage)
+     - 35 tracks
+     - 0 (router)
+     - 2,185,479 with RAMs
+     - ``four_lane_clock_trial.rst``
+   * - four-lane derivative, whole sign-off (record check only failed)
+     - ``1c26e94``
+     - sign-off
+     - +0.489
+     - 0
+     - +0.042
+     - 35 tracks
+     - 0
+     - 1,384,924 cells
+     - ``release_1_1.rst``

@@ -20,6 +20,27 @@ incheon_qtr,setup_slack_ns,0.167874
 incheon_qtr,synth_cells,53478
 incheon_qtr,timed_endpoints,50149
 incheon_qtr,wire_length_um,4.58612e+06
+incheon_qtr_four_lane,bench_angle_latency_cycles,24
+incheon_qtr_four_lane,bench_coincident_loop_latency_cycles,56
+incheon_qtr_four_lane,bench_idle_end_ns,40334
+incheon_qtr_four_lane,bench_idle_start_ns,12914
+incheon_qtr_four_lane,bench_loop_latency_cycles,23
+incheon_qtr_four_lane,bench_samples_per_cycle,1
+incheon_qtr_four_lane,bench_workload_end_ns,90254
+incheon_qtr_four_lane,bench_workload_start_ns,4561
+incheon_qtr_four_lane,cell_area_um2,1.38492e+06
+incheon_qtr_four_lane,core_area_um2,4.15625e+06
+incheon_qtr_four_lane,die_area_um2,4.28415e+06
+incheon_qtr_four_lane,excepted_endpoints,21314
+incheon_qtr_four_lane,exceptions,16
+incheon_qtr_four_lane,hold_slack_ns,0.042457
+incheon_qtr_four_lane,max_delays_ns,8.5
+incheon_qtr_four_lane,period_ns,8.51
+incheon_qtr_four_lane,power_mw,105.743
+incheon_qtr_four_lane,setup_slack_ns,0.489167
+incheon_qtr_four_lane,synth_cells,67539
+incheon_qtr_four_lane,timed_endpoints,63761
+incheon_qtr_four_lane,wire_length_um,6.98179e+06
 incheon_qtr_sky130,bench_angle_latency_cycles,22
 incheon_qtr_sky130,bench_coincident_loop_latency_cycles,45
 incheon_qtr_sky130,bench_idle_end_ns,47774

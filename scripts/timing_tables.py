@@ -29,11 +29,14 @@ def slacks(run, mode, corner, kind, check):
 
 
 def worst_table(title, rows, count):
-    lines = [title, "", "=====  ========  " + "=" * 60 + "  " + "=" * 60,
-             "#      Slack     Endpoint" + " " * 54 + "Startpoint", "=====  ========  " + "=" * 60 + "  " + "=" * 60]
-    for number, (slack, end, start) in enumerate(rows[:count], 1):
-        lines.append(f"{number:<5}  {slack:+8.3f}  {end:<60}  {start}")
-    lines += ["=====  ========  " + "=" * 60 + "  " + "=" * 60, ""]
+    rows = [(f"{slack:+.3f}", f"``{end}``", f"``{start}``") for slack, end, start in rows[:count]]
+    widths = [max(len(row[column]) for row in rows + [("Slack (ns)", "Endpoint", "Startpoint")]) for column in range(3)]
+    rule = "  ".join(["=" * 2] + ["=" * width for width in widths])
+    lines = [f"{title}:", "", rule, "  ".join(["#".ljust(2)] + [name.ljust(width) for name, width in
+             zip(("Slack (ns)", "Endpoint", "Startpoint"), widths)]).rstrip(), rule]
+    for number, row in enumerate(rows, 1):
+        lines.append("  ".join([str(number).ljust(2)] + [value.ljust(width) for value, width in zip(row, widths)]).rstrip())
+    lines += [rule, ""]
     return "\n".join(lines)
 
 
