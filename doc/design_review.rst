@@ -127,9 +127,9 @@ The derivative's plan was reviewed once, from the requirements, the plan and the
      - Clock insertion may exceed 2.7 ns on the larger die. Scaling the release's worst build by the 14% wider die gives 2.86 ns, and a wide cross pushes the lane registers into the corners.
      - high
      - A clock tree is built and routed on the first four-lane placement before the outline is fixed, and must read at most 2.4 ns with margin on the 0.6 ns skew over every sink and the twelve SRAM clock pins at every corner. The lane regions hold the cross at 250 um and the gates stay at the centre.
-     - Clock tree trial on the first placement: 2.367 ns and 0.403 ns with a 478 um cross, 2.360 ns and 0.343 ns with the cross at 250 um, which was kept (run record of the four-lane clock tree trial); own insertion and skew check on the final layout
+     - Clock tree trial on the first placement: 2.367 ns and 0.403 ns with a 478 um cross, 2.360 ns and 0.343 ns with the cross at 250 um, which was kept (run record of the four-lane clock tree trial); own insertion and skew check on the final layout, which is that trial's: passes at every corner (0.994 ns and 0.110 ns fast)
    * - D2
      - A chain target of 1,900 flops would be off by about 400.
      - low
      - About 1,495 flops a core chain; the placed-design check takes its targets from the netlist's flop count.
-     - Placed-design check: chains of 1,495 flops (0 to 6) and 88 (7), 10,553 scan flops, passes; scan shift simulation through all eight chains of the final netlist
+     - Placed-design check: chains of 1,495 flops (0 to 6) and 88 (7), 10,553 scan flops, passes; scan shift simulation through all eight chains of the final netlist: passes, no wrong bit

@@ -179,17 +179,17 @@ Checks
 Figures
 ~~~~~~~
 
-The figures below are from ``make views`` on the release layout (commit ``ad5a15f``, clean checkout, four threads, 90 s), against the whole sign-off run of the same checkout. Worst slack in each model's session against sign-off:
+The figures below are from ``make views`` on the release layout (clean checkout of commit ``36eb736``, four threads, 85 s), against the whole sign-off run of the same checkout, whose parasitics the views now take. Worst slack in each model's session against sign-off:
 
 ================  ================  ================  ================  ================
 Mode and corner   Model setup (ns)  Sign-off setup    Model hold (ns)   Sign-off hold
 ================  ================  ================  ================  ================
-func, slow        +0.151            +0.168            +0.148            +0.243
-func, typical     +2.913            +2.895            +0.085            +0.133
-func, fast        +3.612            +3.592            +0.041            +0.060
-shift, slow       +1.739            +1.493            +0.148            +0.243
-shift, typical    +4.394            +4.184            +0.085            +0.133
-shift, fast       +5.864            +5.682            +0.041            +0.067
+func, slow        +0.168            +0.168            +0.158            +0.243
+func, typical     +2.913            +2.895            +0.093            +0.133
+func, fast        +3.602            +3.592            +0.047            +0.060
+shift, slow       +1.647            +1.493            +0.158            +0.243
+shift, typical    +4.270            +4.184            +0.093            +0.133
+shift, fast       +5.729            +5.682            +0.047            +0.067
 ================  ================  ================  ================  ================
 
 These are internal slacks. The model sessions leave the recovery and removal checks off, which sign-off turns on, so the shift mode's worst setup is a different path on each side.
@@ -199,15 +199,15 @@ Slack at the ports, top-level read against sign-off (top minus sign-off, over th
 ================  ===================  ==================  ==================  ==================
 Corner            Input setup (ns)     Input hold (ns)     Output setup (ns)   Output hold (ns)
 ================  ===================  ==================  ==================  ==================
-slow              -0.020 to +0.052     -0.045 to +0.015    -0.018 to +0.105    -0.247 to -0.065
-typical           -0.006 to +0.043     -0.039 to +0.005    -0.001 to +0.065    -0.103 to -0.038
-fast              -0.000 to +0.038     -0.031 to +0.002    +0.007 to +0.038    -0.069 to -0.020
+slow              -0.007 to +0.007     -0.008 to +0.005    -0.018 to +0.088    -0.255 to -0.066
+typical           -0.005 to +0.006     -0.007 to +0.003    -0.002 to +0.058    -0.107 to -0.039
+fast              -0.004 to +0.005     -0.006 to +0.003    +0.008 to +0.031    -0.075 to -0.024
 ================  ===================  ==================  ==================  ==================
 
 Every port is within the 0.17 ns bound on the unsafe side. Two differences remain:
 
-* Output setup reads up to 0.105 ns more slack at the top (``scan_out[7]`` at the slow corner). About 0.06 ns of such a difference is the slower edge that the port's driver gives the first tree buffer in the layout, which the model, written with an ideal edge at ``core_clk``, does not see. We have not traced the rest.
-* Output hold reads up to 0.247 ns less slack at the top (``scan_out[3]`` at the slow corner, five ports beyond 0.17 ns). Sign-off gives back the clock reconvergence pessimism of the tree shared by the launching register and the reference register, which a model cannot carry. This side is safe.
+* Output setup reads up to 0.088 ns more slack at the top (``scan_out[0]`` at the slow corner). About 0.06 ns of such a difference is the slower edge that the port's driver gives the first tree buffer in the layout, which the model, written with an ideal edge at ``core_clk``, does not see. With our own extraction the same read gave up to 0.105 ns, and on the derivative 0.195 ns (see Parasitics below).
+* Output hold reads up to 0.255 ns less slack at the top (``scan_out[3]`` at the slow corner, 18 ports beyond 0.17 ns). Sign-off gives back the clock reconvergence pessimism of the tree shared by the launching register and the reference register, which a model cannot carry. This side is safe.
 
 The slow functional model once read +0.084 ns of setup slack where sign-off read +0.379 ns (layout of commit ``1c3d8fa``, the same slacks as ``98a5d54``). The worst path was the same on both sides (``g_lane[1].u_lane.arrival_valid`` to ``prompt_cos[1][18]``). We took the causes apart by timing that layout with one change at a time:
 
@@ -297,6 +297,8 @@ Area           Groups  Cells
 ``cross``      34      340
 total          84      840
 =============  ======  ==========
+
+The derivative's views pass the same checks as release 1.0's. At the top-level read every port stays within 0.125 ns of the sign-off on the unsafe side (``scan_out[5]`` setup at the slow corner), and output hold reads up to 0.223 ns less slack at the top, the safe side, for the reason given below.
 
 The derivative's sky130 reference (``incheon_qtr_sky130_four_lane``) is synthesized only, like release 1.0's, and its netlist and resolved constraints are written to ``build/sky130_four_lane/views``.
 

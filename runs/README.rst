@@ -276,3 +276,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,384,924 cells
      - ``release_1_1.rst``
+   * - ``make signoff``, clean checkout, both levels (release 1.1)
+     - ``36eb736``
+     - sign-off, both levels
+     - +0.168 / +0.489
+     - 0 / 0
+     - +0.060 / +0.042
+     - 
+     - 0 / 0
+     - 1,067,747 / 1,384,924 cells
+     - ``release_1_1.rst``

@@ -1,10 +1,30 @@
 # Incheon-QTR
 
-Incheon-QTR is the quadrant tracking correlator of a laser terminal's pointing ASIC. It takes four 12-bit quadrant samples per cycle, correlates them in one lane per beacon against that beacon's code and subcarrier, closes each lane's carrier and code loops in a shared loop unit, and sends X and Y angle errors and the beacon power to the mirror controller. This repository holds the block on IHP SG13G2 at 117.5 MHz (slow corner, 1.08 V, 125 C) with three lanes and six SRAMs, and the sky130 reference at 80 MHz, which is synthesized only.
+Incheon-QTR is the quadrant tracking correlator of a laser terminal's pointing ASIC. It takes four 12-bit quadrant samples per cycle, correlates them in one lane per beacon against that beacon's code and subcarrier, closes each lane's carrier and code loops in a shared loop unit, and sends X and Y angle errors and the beacon power to the mirror controller. This repository holds the block on IHP SG13G2 at 117.5 MHz (slow corner, 1.08 V, 125 C) in two levels from the same RTL: release 1.0 with three lanes and six SRAMs, and release 1.1, the four-lane derivative with eight SRAMs. Each has a sky130 reference at 80 MHz, which is synthesized only.
 
 ![Routed layout, 2220 x 1480 um](doc/images/incheon_qtr.png)
 
-The picture is the release layout's (`make doc/images/incheon_qtr.png` scales it from `make final`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
+The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it from `make final`); the derivative's is [doc/images/incheon_qtr_four_lane.png](doc/images/incheon_qtr_four_lane.png) (`make LEVEL=four_lane doc/images/incheon_qtr_four_lane.png`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
+
+## Release 1.1
+
+Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
+
+Closed:
+- The derivative's layout on the planned four-lane floorplan (history RAMs at the corners, code RAMs one channel inward, lane 3 in the south-east quadrant, the shared units and six clock gates on the central cross), 840 spare cells and the ECO stage, from the flow files of `1c26e94`.
+- The clock tree trial before the outline was fixed (review finding D1): 2.360 ns insertion and 0.343 ns skew at the slow corner over every sink and the twelve SRAM clock pins, with the cross held at the release's 250 um ([runs/four_lane_clock_trial.rst](runs/four_lane_clock_trial.rst)). The outline of 2,535 x 1,690 um is a goal of the derivative's configuration.
+- The derivative's whole sign-off: setup +0.489 ns (func, slow), +0.770 ns (shift, slow), hold +0.042 ns (fast), DRC 0, LVS, routing, antennas, grid, static IR drop (0.085%), power (105.7 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, gate-level runs, coverage (100% of lines, 99.8% of branches), mutants, the goals and the record.
+- Every own check on the derivative's final layout: utilization (52.58%), insertion and skew at every corner, idle power (6.81% with all four lanes disabled), grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes (four coincident dumps), and the scan shift through all eight chains (seven of 1,495 flops and one of 88, review finding D2).
+- The bench passes every run at four lanes on the RTL and on the synthesized and final netlists; the latency run has all four lanes end a period on one edge (angle latency 24 cycles, coincident loop latency 56) ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
+- The four-lane sky130 reference maps with no unresolved instance, passes the early constraint check and the bench on its netlist, and its run is open only on its 22 no-layout rows ([runs/four_lane_reference.rst](runs/four_lane_reference.rst)).
+- Hand-off views of both levels from `make views`, now written on the sign-off run's parasitics; the derivative's top-level read keeps every port within 0.125 ns of sign-off on the unsafe side.
+
+Open (in [signoff/pending](signoff/pending) with its reason, or below):
+- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 4`) had not finished at this landing. Every rule group that finished found no marker, and the main decks pass in the whole sign-off; the latch-up group took 3.6 h on release 1.0's smaller die.
+- The derivative's reference keeps its 22 no-layout rows, as release 1.0's does.
+- Two mutants survive at four lanes, both equivalent at the ports: the front end's valid register without a reset (as in release 1.0), and the normalizer's busy flag stuck high, which only holds the shared clock gate open and so changes idle power alone ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
+- Clock insertion at the slow corner is 2.360 ns, 0.04 ns under the review's 2.4 ns bound and 0.34 ns under the specification's 2.7 ns.
+- The ECO stage's extraction reads the flow database's via resistance, a tenth of the technology LEF's. Its slack has matched the sign-off's within 17 ps on the release, and changing it would rebuild release 1.0's layout.
 
 ## Release 1.0
 
@@ -27,41 +47,43 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - The sky130 reference has no layout by definition, so its layout and final-netlist checks stand as pending rows (22 rows, each with its cause).
 - One mutant survives in both levels' runs (`u_frontend.input_valid` never reset). It is equivalent at the ports: the stale valid bit reaches a lane only at the lane's start, while the code oscillator's start sequence holds the lane's step low, and the bench with that change passes all ten runs ([runs/frontend_valid_mutant.rst](runs/frontend_valid_mutant.rst)). The sign-off's proof does not decide it in time, the design's bench may not reach inside the design, and the mutant runs build every bench against a model without internal names, so the sign-off's score cannot count the check that catches it. Our valid-stage reset check fails on that same change (`tests/cases/reset_valid_input.patch`) and passes on the RTL and the final netlist.
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
-- The hand-off models read up to 0.105 ns more output setup slack at a top than sign-off, within the 0.17 ns bound, and the part of that beyond the port driver's edge is not traced. The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
+- The hand-off models still read more output setup slack at a top than sign-off, within the 0.17 ns bound. Part of the earlier gap came from our own extraction for the views (a tenth of the via resistance, 3 to 5% less capacitance on long nets); the views now take the sign-off run's parasitics, and what remains is the model's own (up to 0.088 ns at release 1.0 and 0.125 ns at the derivative, on `scan_out` ports at the slow corner). The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
 - The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views. No fix that changes the function has been tried with the spares.
 - The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO), and the metal-only ECO repeats the ECO stage's summary lines. The ECO stage's copies were not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
-- Synthesis reads the PDK's cell library (revision 0.1.4), while the layout, sign-off and the views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic.
+- Release 1.0's synthesis reads the PDK's cell library (revision 0.1.4), while its layout, sign-off and views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic. It is kept so that release 1.0's netlist stays as signed off; the derivative reads 0.1.3 throughout.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (three lanes) | Release 1.1, four-lane derivative |
 |---|---|---|---|
-| core clock, slow corner | 8.51 ns | +0.168 ns setup slack (func), +1.493 ns (shift) | whole sign-off, release |
-| hold, every corner | 0 ns | +0.060 ns (fast) | whole sign-off, release |
-| cells | about 32,000 planned; corrected to 53,486 with three lanes | 53,478 at synthesis, 65,511 placed with scan, the trees, repair and 640 spares | whole sign-off, release |
-| samples per cycle | at least 1.0 | 1.0 | bench, release |
-| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | bench (from the angle words) and our check at the lanes, release |
-| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | bench, release |
-| utilization | 52% | 52.63% (2,220 x 1,480 um die) | whole sign-off and own check, release |
-| clock insertion / skew | 2.7 ns / 0.6 ns | 2.118 ns / 0.377 ns (slow), 0.911 ns / 0.146 ns (fast), every sink and the nine SRAM clock pins | own check, release |
-| idle over full-load power | at most 15% | 7.13% (5.58 mW against 78.31 mW of standard cells) | own check, release |
-| static IR drop | at most 3% per rail | 0.073% (0.88 mV) | whole sign-off, release |
+| core clock, slow corner | 8.51 ns | +0.168 ns setup slack (func), +1.493 ns (shift) | +0.489 ns (func), +0.770 ns (shift) |
+| hold, every corner | 0 ns | +0.060 ns (fast) | +0.042 ns (fast) |
+| cells | about 32,000 planned; corrected to 53,486 with three lanes | 53,478 at synthesis, 65,511 placed with scan, the trees, repair and 640 spares | 67,539 at synthesis, 85,622 placed with scan, the trees, repair and 840 spares |
+| samples per cycle | at least 1.0 | 1.0 | 1.0 |
+| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | 23 (56 for the last of four coincident dumps) |
+| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | 24 (four coincident lanes) |
+| utilization | 52% | 52.63% (2,220 x 1,480 um die) | 52.58% (2,535 x 1,690 um die) |
+| clock insertion / skew | 2.7 ns / 0.6 ns | 2.118 ns / 0.377 ns (slow), 0.911 ns / 0.146 ns (fast), every sink and the nine SRAM clock pins | 2.360 ns / 0.343 ns (slow), 0.994 ns / 0.110 ns (fast), every sink and the twelve SRAM clock pins |
+| idle over full-load power | at most 15% | 7.13% (5.58 mW against 78.31 mW of standard cells) | 6.81% (6.97 mW against 102.32 mW of standard cells) |
+| static IR drop | at most 3% per rail | 0.073% (0.88 mV) | 0.085% (1.02 mV) |
 
-"Release" is the clean-checkout build of `e5ac57e`. Its final DEF and netlist equal, byte for byte, those of an earlier clean checkout of `ad5a15f`.
+The release 1.0 column is the clean-checkout build of `e5ac57e`, whose final DEF and netlist equal, byte for byte, those of earlier clean checkouts of `ad5a15f` and `fccf3ad`. The derivative's column is from the clean-checkout `make signoff` of `36eb736`, whose derivative layout equals the one that the flow files of `1c26e94` first built.
 
 ## Building
 
 The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts, Yosys, OpenROAD, KLayout and Verilator, the IHP SG13G2 and sky130 kits under `$PDK_ROOT`, and the team tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` holds every result and may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
+Each command builds release 1.0 by default and the four-lane derivative with `LEVEL=four_lane` (for example `make LEVEL=four_lane final`), in build folders of its own. `make ci`, `make signoff` and `make views` run both levels.
+
 | Command | What it does |
 |---|---|
-| `make ci` | bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both levels; the four-state reset simulation, the valid-stage reset check and the lane latency check on the RTL |
+| `make ci` | release 1.0: bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both its levels; the four-state reset simulation, the valid-stage reset check and the lane latency check on the RTL. The derivative: lock, design and bench; IHP and sky130 synthesis; placement; floorplan and scan check; early sign-off of both its levels |
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
-| `make signoff` | both levels' whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
-| `make views` | the block's and the reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on the final layout (3 h 39 min, most of it in the LU.c group on one core) |
-| `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on the release layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
+| `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
+| `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative |
+| `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make check-selftest` | each own check on its bad inputs |
 
