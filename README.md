@@ -38,7 +38,7 @@ Closed:
 - The whole sign-off of the release layout: setup +0.168 ns (func, slow), +1.493 ns (shift, slow), hold +0.060 ns (fast), DRC 0, LVS, routing, antennas, the grid, static IR drop (0.073%), power (81.0 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, the gate-level runs, coverage (100% of lines, 99.8% of branches), mutants (96.7%, control 100%), the goals and the record (figures within 2% of `runs/signoff.csv`).
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
 - The kit's extra DRC rules on the release layout, in a sign-off run of their own (`signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 3 h 39 min ([runs/extra_drc_rules.rst](runs/extra_drc_rules.rst)).
-- Hand-off views (`make views`): abstract LEF, SPEF for each corner, a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
+- Hand-off views (`make views`): abstract LEF, SPEF for each corner (since release 1.1 the sign-off run's own), a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
 - A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
 - A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
