@@ -40,9 +40,9 @@ Runs
      - views written, their checks and the top-level read passed at every mode and corner
    * - the kit's extra DRC rules, ``signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 4``, own ``--out``
      - ``1c26e94``
-     - over 3 h 25 min, not finished at this landing
-     - every rule group but two finished with no marker; the latch-up group (LU.c) and one other group were still
-       running
+     - over 5 h, not finished at this landing
+     - every rule group but the latch-up group (LU.c and LU.c1) finished with no marker, and the main decks too;
+       the latch-up group was still running on one core
    * - ``.ci/run``, clean checkout, empty HOME
      - ``0eb9230``
      - 16 min
@@ -188,9 +188,11 @@ every lane's full-scale flags now catches mutant 108, which had survived in its 
 Open
 ----
 
-- The kit's extra DRC rules on the derivative's layout had not finished at this landing. Every group that finished
-  found no marker, and the main decks pass in the whole sign-off. The latch-up group took 3.6 h on release 1.0's
-  smaller die.
+- The kit's extra DRC rules on the derivative's layout had not finished at this landing. The run was started at
+  16:21 on the layout of ``1c26e94``, which the clean checkout rebuilt with the same DEF and netlist. Every rule
+  group but the latch-up group finished with no marker. The largest of them took 15,295 s on one core, 1.7 times its
+  9,015 s on release 1.0's die, so the latch-up group (12,785 s there) needs about 6 h here. It has to run again in a
+  session that starts with it, with ``patience`` of at least 6 in its configuration, which it has.
 - Clock insertion leaves 0.04 ns under the review's 2.4 ns bound at the slow corner.
 - The ECO stage's own extraction reads a tenth of the technology LEF's via resistance, as the views' did. Its slack
   has matched the sign-off's within 17 ps on release 1.0, and changing it would rebuild release 1.0's layout.

@@ -20,7 +20,7 @@ Closed:
 - Hand-off views of both levels from `make views`, now written on the sign-off run's parasitics; the derivative's top-level read keeps every port within 0.125 ns of sign-off on the unsafe side.
 
 Open (in [signoff/pending](signoff/pending) with its reason, or below):
-- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 4`) had not finished at this landing. Every rule group that finished found no marker, and the main decks pass in the whole sign-off; the latch-up group took 3.6 h on release 1.0's smaller die.
+- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 4`) had not finished at this landing. Every rule group but the latch-up group (LU.c) finished with no marker, and the main decks pass in the whole sign-off. The other groups took 1.7 times as long as on release 1.0's die, so the latch-up group needs about 6 h on one core; it has to run again in a session that starts with it ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The derivative's reference keeps its 22 no-layout rows, as release 1.0's does.
 - Two mutants survive at four lanes, both equivalent at the ports: the front end's valid register without a reset (as in release 1.0), and the normalizer's busy flag stuck high, which only holds the shared clock gate open and so changes idle power alone ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
 - Clock insertion at the slow corner is 2.360 ns, 0.04 ns under the review's 2.4 ns bound and 0.34 ns under the specification's 2.7 ns.
@@ -82,7 +82,7 @@ Each command builds release 1.0 by default and the four-lane derivative with `LE
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
 | `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
 | `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative, whose LU.c group needs about 6 h |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make check-selftest` | each own check on its bad inputs |
