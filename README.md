@@ -28,7 +28,7 @@ Open (in [signoff/pending](signoff/pending) with its reason, or below):
 
 ## Release 1.0
 
-Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records, and add the metal-only ECO, which leaves the release layout's inputs as they are. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. The same layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr.toml --release`, `SIGNOFF PASS incheon_qtr`, 30 passed); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
+Release 1.0 is commit `e5ac57e`, and its figures come from that commit. Its layout is the one that the flow files of commit `ad5a15f` build, since the commits between them change only the testbench, documents and the figures record, and the commits after `e5ac57e` change only documents and records, add the metal-only ECO, and add the four-lane derivative. The derivative's changes to the top's lane count, the synthesis script and two hook scripts leave release 1.0's results as they were: a clean checkout of `36eb736` rebuilt its final DEF and netlist byte for byte. From a clean checkout of `e5ac57e` with an empty `build/`, `make signoff` ended in `SIGNOFF PASS incheon_qtr` (30 checks passed), the reference's run was open only on the rows that need a layout or a final netlist, and every one of the project's own checks passed. `make views` then wrote and checked the hand-off views. The same layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr.toml --release`, `SIGNOFF PASS incheon_qtr`, 30 passed); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Record: [runs/release_1_0.rst](runs/release_1_0.rst), figures in `runs/signoff.csv`.
 
 RTL was frozen at `e6a5b4c` with `NUM_LANES = 3` and the outline fixed at 2,220 x 1,480 um. One RTL change followed, for a sign-off slack report: the register read takes two cycles (`131199d`).
 
