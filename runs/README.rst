@@ -286,6 +286,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0 / 0
      - 1,067,747 / 1,384,924 cells
      - ``release_1_1.rst``
+   * - four-lane derivative under the release bars (``--release``)
+     - ``36eb736``
+     - sign-off
+     - +0.489
+     - 0
+     - +0.042
+     - 
+     - 0
+     - 1,384,924 cells
+     - ``release_1_1.rst``
    * - four-lane derivative, the kit's extra DRC rules (``--only drc -j 4``), not finished
      - ``1c26e94``
      - every group but LU.c

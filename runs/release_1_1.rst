@@ -59,6 +59,11 @@ Runs
      - 4 min
      - views of both levels and both references written, their checks and the top-level reads passed at every mode
        and corner
+   * - ``signoff run signoff/incheon_qtr_four_lane.toml --release -j 4``, own ``--out``, on the same checkout's build
+     - ``36eb736``
+     - 55 min
+     - ``SIGNOFF PASS incheon_qtr_four_lane`` (30 passed) under the release bars, where no item may stay open; the
+       kit's extra rules are left out of a release of over 10,000 cells
 
 Timing
 ------
@@ -153,6 +158,27 @@ What we would try next
   alone, or a delay cell on each of those pins, would add margin where the SRAM's own hold figure is least certain.
 - Clock insertion, 2.360 ns at the slow corner. Most of it is the trunk from the west pin to the gates at the centre.
   A wider trunk buffer or a non-default rule on the trunk would shorten it.
+
+Under the release bars
+----------------------
+
+The derivative's layout from the clean checkout then passed a run under the release bars, which allow no open item
+and count only the design's own bench for coverage and mutants (``signoff run signoff/incheon_qtr_four_lane.toml
+--release -j 4``, from the checkout of ``36eb736`` on its own build, 55 min). Excerpt of its summary::
+
+    PASS  bench        14 of 14 items passed, 2310 s
+    PASS  coverage     3 of 3 items passed, 2449 s
+    PASS  slack        39 of 39 items passed, 2697 s
+    PASS  drc          3 of 3 items passed, 2794 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 3216 s
+            note: survivor 13 (all): rtl/qtr_frontend.sv:21: u_frontend.input_valid is never reset
+            note: survivor 29 (all): rtl/qtr_normalizer.sv:264: u_normalizer.unit_count[3] stuck at 1 in
+            'unit_count[lane] != 4'd0', in the logic of u_normalizer.busy (Yosys's $reduce_bool, pin A, bit 3 of 4)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS incheon_qtr_four_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the clean-checkout run: setup +0.489 ns (func, slow), hold +0.042 ns (fast), 105.74 mW.
 
 Own checks
 ----------

@@ -8,7 +8,7 @@ The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.1
 
-Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels, and the derivative's layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane`, 30 passed, 55 minutes); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
 
 Closed:
 - The derivative's layout on the planned four-lane floorplan (history RAMs at the corners, code RAMs one channel inward, lane 3 in the south-east quadrant, the shared units and six clock gates on the central cross), 840 spare cells and the ECO stage, from the flow files of `1c26e94`.
