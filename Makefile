@@ -81,7 +81,7 @@ RTL_DEFINE_FLAGS := $(foreach define,$(SYNTH_DEFINES),-D$(define))
 
 .PHONY: all ci ci-release ci-four-lane function function-bench synth synth-sky130 place check-floorplan equivalence early cts \
   grt route eco final views views-level views-sky130 signoff-run signoff-reference signoff signoff-level metal-eco \
-  metal-eco-list signoff-metal-eco FORCE
+  metal-eco-list signoff-metal-eco signoff-metal-eco-whole FORCE
 all: ci
 
 # Release 1.0 in full; the derivative's lock, design, bench, synthesis, placement, floorplan check and early sign-off
@@ -275,7 +275,8 @@ ifeq ($(LEVEL),release)
 # A fix after tape-out, given as an ECO list of pin moves, is made on the release database with spare cells and new
 # wires alone. It is routed and written as a flow variant of its own, so the release layout stays as it is, and the
 # check then holds its nets to the list. That the change is metal-only is judged by the sign-off's frozen check in
-# signoff-metal-eco. Neither target is part of ci or signoff.
+# signoff-metal-eco, and signoff-metal-eco-whole adds every other check. None of these targets is part of ci or
+# signoff.
 METAL_ECO_LIST ?= eco/spare_buffer.eco
 METAL_ECO_VARIANT := metal_eco
 IHP_METAL_ECO := $(IHP_DIR)/metal_eco
@@ -330,6 +331,21 @@ $(IHP_METAL_ECO)/eco_list.txt: $(IHP_METAL_ECO_DEF) checks/eco_list.py
 signoff-metal-eco: $(IHP_METAL_ECO)/eco_list.txt
 	signoff run signoff/incheon_qtr_metal_eco.toml --only frozen,goals,bench,equiv,structure,placement,drc,lvs,routing,antenna,slack,electrical -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_eco
+
+# The whole sign-off of the changed layout, then our own checks on it as on the release layout, with the sign-off's
+# power analysis for the idle-power check. The scan check compares the chains with the lengths that the flow reported
+# in its global placement step's own log. Every step runs, and any failure fails the target.
+METAL_ECO_CHECKS = CHECK_DEF=$(IHP_METAL_ECO_DEF) CHECK_GDS=$(IHP_METAL_ECO)/incheon_qtr.gds \
+  CHECK_NETLIST=$(IHP_METAL_ECO)/incheon_qtr.v CHECKS_DIR=$(BUILD)/checks_metal_eco \
+  SIGNOFF_RUN=$(BUILD)/signoff/metal_eco_whole IHP_SIGNOFF=signoff/incheon_qtr_metal_eco.toml \
+  POWER_IDLE_RUN=$(BUILD)/signoff/metal_eco.power_idle POWER_FULL_RUN=$(BUILD)/signoff/metal_eco.power_full \
+  CHECK_FLOW_LOG=$(IHP_FLOW)/logs/ihp-sg13g2/incheon_qtr/base/3_3_place_gp.log
+signoff-metal-eco-whole: $(IHP_METAL_ECO)/eco_list.txt
+	status=0; \
+	signoff run signoff/incheon_qtr_metal_eco.toml -j $(THREADS) --out $(BUILD)/signoff/metal_eco_whole || status=1; \
+	$(MAKE) --no-print-directory power-runs $(METAL_ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(METAL_ECO_CHECKS) || status=1; \
+	exit $$status
 endif
 
 # HAND-OFF VIEWS

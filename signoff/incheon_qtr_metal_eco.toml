@@ -112,3 +112,18 @@ reason = "registers and windows are word-aligned, so the byte address bits are i
 
 [decks]
 extra_rules = false
+
+# POWER
+# The same analysis as the release's, so that power, IR drop and the idle-power check judge the ECO layout as they
+# judged the release: the chip's TopMetal2 straps are assumed horizontal and 150 um apart (y = 75 to 1425 um), each
+# feeding every TopMetal1 strap of its own net where they cross. The sources lines are written by
+# scripts/power_sources.py from the ECO's final DEF, whose supply straps are the release's.
+[vars]
+power_test = "workload"
+
+[power]
+workload = "+test=$power_test"
+from_ns = "${power_test}_start_ns"
+to_ns = "${power_test}_end_ns"
+sources.VDD = [["TopMetal1", 45.36, 75.0], ["TopMetal1", 120.96, 75.0], ["TopMetal1", 196.56, 75.0], ["TopMetal1", 272.16, 75.0], ["TopMetal1", 347.76, 75.0], ["TopMetal1", 423.36, 75.0], ["TopMetal1", 498.96, 75.0], ["TopMetal1", 574.56, 75.0], ["TopMetal1", 650.16, 75.0], ["TopMetal1", 725.76, 75.0], ["TopMetal1", 801.36, 75.0], ["TopMetal1", 876.96, 75.0], ["TopMetal1", 952.56, 75.0], ["TopMetal1", 1028.16, 75.0], ["TopMetal1", 1103.76, 75.0], ["TopMetal1", 1179.36, 75.0], ["TopMetal1", 1254.96, 75.0], ["TopMetal1", 1330.56, 75.0], ["TopMetal1", 1406.16, 75.0], ["TopMetal1", 1481.76, 75.0], ["TopMetal1", 1557.36, 75.0], ["TopMetal1", 1632.96, 75.0], ["TopMetal1", 1708.56, 75.0], ["TopMetal1", 1784.16, 75.0], ["TopMetal1", 1859.76, 75.0], ["TopMetal1", 1935.36, 75.0], ["TopMetal1", 2010.96, 75.0], ["TopMetal1", 2086.56, 75.0], ["TopMetal1", 2162.16, 75.0], ["TopMetal1", 45.36, 225.0], ["TopMetal1", 120.96, 225.0], ["TopMetal1", 196.56, 225.0], ["TopMetal1", 272.16, 225.0], ["TopMetal1", 347.76, 225.0], ["TopMetal1", 423.36, 225.0], ["TopMetal1", 498.96, 225.0], ["TopMetal1", 574.56, 225.0], ["TopMetal1", 650.16, 225.0], ["TopMetal1", 725.76, 225.0], ["TopMetal1", 801.36, 225.0], ["TopMetal1", 876.96, 225.0], ["TopMetal1", 952.56, 225.0], ["TopMetal1", 1028.16, 225.0], ["TopMetal1", 1103.76, 225.0], ["TopMetal1", 1179.36, 225.0], ["TopMetal1", 1254.96, 225.0], ["TopMetal1", 1330.56, 225.0], ["TopMetal1", 1406.16, 225.0], ["TopMetal1", 1481.76, 225.0], ["TopMetal1", 1557.36, 225.0], ["TopMetal1", 1632.96, 225.0], ["TopMetal1", 1708.56, 225.0], ["TopMetal1", 1784.16, 225.0], ["TopMetal1", 1859.76, 225.0], ["TopMetal1", 1935.36, 225.0], ["TopMetal1", 2010.96, 225.0], ["TopMetal1", 2086.56, 225.0], ["TopMetal1", 2162.16, 225.0], ["TopMetal1", 45.36, 375.0], ["TopMetal1", 120.96, 375.0], ["TopMetal1", 196.56, 375.0], ["TopMetal1", 272.16, 375.0], ["TopMetal1", 347.76, 375.0], ["TopMetal1", 423.36, 375.0], ["TopMetal1", 498.96, 375.0], ["TopMetal1", 574.56, 375.0], ["TopMetal1", 650.16, 375.0], ["TopMetal1", 725.76, 375.0], ["TopMetal1", 801.36, 375.0], ["TopMetal1", 876.96, 375.0], ["TopMetal1", 952.56, 375.0], ["TopMetal1", 1028.16, 375.0], ["TopMetal1", 1103.76, 375.0], ["TopMetal1", 1179.36, 375.0], ["TopMetal1", 1254.96, 375.0], ["TopMetal1", 1330.56, 375.0], ["TopMetal1", 1406.16, 375.0], ["TopMetal1", 1481.76, 375.0], ["TopMetal1", 1557.36, 375.0], ["TopMetal1", 1632.96, 375.0], ["TopMetal1", 1708.56, 375.0], ["TopMetal1", 1784.16, 375.0], ["TopMetal1", 1859.76, 375.0], ["TopMetal1", 1935.36, 375.0], ["TopMetal1", 2010.96, 375.0], ["TopMetal1", 2086.56, 375.0], ["TopMetal1", 2162.16, 375.0], ["TopMetal1", 45.36, 525.0], ["TopMetal1", 120.96, 525.0], ["TopMetal1", 196.56, 525.0], ["TopMetal1", 272.16, 525.0], ["TopMetal1", 347.76, 525.0], ["TopMetal1", 423.36, 525.0], ["TopMetal1", 498.96, 525.0], ["TopMetal1", 574.56, 525.0], ["TopMetal1", 650.16, 525.0], ["TopMetal1", 725.76, 525.0], ["TopMetal1", 801.36, 525.0], ["TopMetal1", 876.96, 525.0], ["TopMetal1", 952.56, 525.0], ["TopMetal1", 1028.16, 525.0], ["TopMetal1", 1103.76, 525.0], ["TopMetal1", 1179.36, 525.0], ["TopMetal1", 1254.96, 525.0], ["TopMetal1", 1330.56, 525.0], ["TopMetal1", 1406.16, 525.0], ["TopMetal1", 1481.76, 525.0], ["TopMetal1", 1557.36, 525.0], ["TopMetal1", 1632.96, 525.0], ["TopMetal1", 1708.56, 525.0], ["TopMetal1", 1784.16, 525.0], ["TopMetal1", 1859.76, 525.0], ["TopMetal1", 1935.36, 525.0], ["TopMetal1", 2010.96, 525.0], ["TopMetal1", 2086.56, 525.0], ["TopMetal1", 2162.16, 525.0], ["TopMetal1", 45.36, 675.0], ["TopMetal1", 120.96, 675.0], ["TopMetal1", 196.56, 675.0], ["TopMetal1", 272.16, 675.0], ["TopMetal1", 347.76, 675.0], ["TopMetal1", 423.36, 675.0], ["TopMetal1", 498.96, 675.0], ["TopMetal1", 574.56, 675.0], ["TopMetal1", 650.16, 675.0], ["TopMetal1", 725.76, 675.0], ["TopMetal1", 801.36, 675.0], ["TopMetal1", 876.96, 675.0], ["TopMetal1", 952.56, 675.0], ["TopMetal1", 1028.16, 675.0], ["TopMetal1", 1103.76, 675.0], ["TopMetal1", 1179.36, 675.0], ["TopMetal1", 1254.96, 675.0], ["TopMetal1", 1330.56, 675.0], ["TopMetal1", 1406.16, 675.0], ["TopMetal1", 1481.76, 675.0], ["TopMetal1", 1557.36, 675.0], ["TopMetal1", 1632.96, 675.0], ["TopMetal1", 1708.56, 675.0], ["TopMetal1", 1784.16, 675.0], ["TopMetal1", 1859.76, 675.0], ["TopMetal1", 1935.36, 675.0], ["TopMetal1", 2010.96, 675.0], ["TopMetal1", 2086.56, 675.0], ["TopMetal1", 2162.16, 675.0], ["TopMetal1", 45.36, 825.0], ["TopMetal1", 120.96, 825.0], ["TopMetal1", 196.56, 825.0], ["TopMetal1", 272.16, 825.0], ["TopMetal1", 347.76, 825.0], ["TopMetal1", 423.36, 825.0], ["TopMetal1", 498.96, 825.0], ["TopMetal1", 574.56, 825.0], ["TopMetal1", 650.16, 825.0], ["TopMetal1", 725.76, 825.0], ["TopMetal1", 801.36, 825.0], ["TopMetal1", 876.96, 825.0], ["TopMetal1", 952.56, 825.0], ["TopMetal1", 1028.16, 825.0], ["TopMetal1", 1103.76, 825.0], ["TopMetal1", 1179.36, 825.0], ["TopMetal1", 1254.96, 825.0], ["TopMetal1", 1330.56, 825.0], ["TopMetal1", 1406.16, 825.0], ["TopMetal1", 1481.76, 825.0], ["TopMetal1", 1557.36, 825.0], ["TopMetal1", 1632.96, 825.0], ["TopMetal1", 1708.56, 825.0], ["TopMetal1", 1784.16, 825.0], ["TopMetal1", 1859.76, 825.0], ["TopMetal1", 1935.36, 825.0], ["TopMetal1", 2010.96, 825.0], ["TopMetal1", 2086.56, 825.0], ["TopMetal1", 2162.16, 825.0], ["TopMetal1", 45.36, 975.0], ["TopMetal1", 120.96, 975.0], ["TopMetal1", 196.56, 975.0], ["TopMetal1", 272.16, 975.0], ["TopMetal1", 347.76, 975.0], ["TopMetal1", 423.36, 975.0], ["TopMetal1", 498.96, 975.0], ["TopMetal1", 574.56, 975.0], ["TopMetal1", 650.16, 975.0], ["TopMetal1", 725.76, 975.0], ["TopMetal1", 801.36, 975.0], ["TopMetal1", 876.96, 975.0], ["TopMetal1", 952.56, 975.0], ["TopMetal1", 1028.16, 975.0], ["TopMetal1", 1103.76, 975.0], ["TopMetal1", 1179.36, 975.0], ["TopMetal1", 1254.96, 975.0], ["TopMetal1", 1330.56, 975.0], ["TopMetal1", 1406.16, 975.0], ["TopMetal1", 1481.76, 975.0], ["TopMetal1", 1557.36, 975.0], ["TopMetal1", 1632.96, 975.0], ["TopMetal1", 1708.56, 975.0], ["TopMetal1", 1784.16, 975.0], ["TopMetal1", 1859.76, 975.0], ["TopMetal1", 1935.36, 975.0], ["TopMetal1", 2010.96, 975.0], ["TopMetal1", 2086.56, 975.0], ["TopMetal1", 2162.16, 975.0], ["TopMetal1", 45.36, 1125.0], ["TopMetal1", 120.96, 1125.0], ["TopMetal1", 196.56, 1125.0], ["TopMetal1", 272.16, 1125.0], ["TopMetal1", 347.76, 1125.0], ["TopMetal1", 423.36, 1125.0], ["TopMetal1", 498.96, 1125.0], ["TopMetal1", 574.56, 1125.0], ["TopMetal1", 650.16, 1125.0], ["TopMetal1", 725.76, 1125.0], ["TopMetal1", 801.36, 1125.0], ["TopMetal1", 876.96, 1125.0], ["TopMetal1", 952.56, 1125.0], ["TopMetal1", 1028.16, 1125.0], ["TopMetal1", 1103.76, 1125.0], ["TopMetal1", 1179.36, 1125.0], ["TopMetal1", 1254.96, 1125.0], ["TopMetal1", 1330.56, 1125.0], ["TopMetal1", 1406.16, 1125.0], ["TopMetal1", 1481.76, 1125.0], ["TopMetal1", 1557.36, 1125.0], ["TopMetal1", 1632.96, 1125.0], ["TopMetal1", 1708.56, 1125.0], ["TopMetal1", 1784.16, 1125.0], ["TopMetal1", 1859.76, 1125.0], ["TopMetal1", 1935.36, 1125.0], ["TopMetal1", 2010.96, 1125.0], ["TopMetal1", 2086.56, 1125.0], ["TopMetal1", 2162.16, 1125.0], ["TopMetal1", 45.36, 1275.0], ["TopMetal1", 120.96, 1275.0], ["TopMetal1", 196.56, 1275.0], ["TopMetal1", 272.16, 1275.0], ["TopMetal1", 347.76, 1275.0], ["TopMetal1", 423.36, 1275.0], ["TopMetal1", 498.96, 1275.0], ["TopMetal1", 574.56, 1275.0], ["TopMetal1", 650.16, 1275.0], ["TopMetal1", 725.76, 1275.0], ["TopMetal1", 801.36, 1275.0], ["TopMetal1", 876.96, 1275.0], ["TopMetal1", 952.56, 1275.0], ["TopMetal1", 1028.16, 1275.0], ["TopMetal1", 1103.76, 1275.0], ["TopMetal1", 1179.36, 1275.0], ["TopMetal1", 1254.96, 1275.0], ["TopMetal1", 1330.56, 1275.0], ["TopMetal1", 1406.16, 1275.0], ["TopMetal1", 1481.76, 1275.0], ["TopMetal1", 1557.36, 1275.0], ["TopMetal1", 1632.96, 1275.0], ["TopMetal1", 1708.56, 1275.0], ["TopMetal1", 1784.16, 1275.0], ["TopMetal1", 1859.76, 1275.0], ["TopMetal1", 1935.36, 1275.0], ["TopMetal1", 2010.96, 1275.0], ["TopMetal1", 2086.56, 1275.0], ["TopMetal1", 2162.16, 1275.0], ["TopMetal1", 45.36, 1425.0], ["TopMetal1", 120.96, 1425.0], ["TopMetal1", 196.56, 1425.0], ["TopMetal1", 272.16, 1425.0], ["TopMetal1", 347.76, 1425.0], ["TopMetal1", 423.36, 1425.0], ["TopMetal1", 498.96, 1425.0], ["TopMetal1", 574.56, 1425.0], ["TopMetal1", 650.16, 1425.0], ["TopMetal1", 725.76, 1425.0], ["TopMetal1", 801.36, 1425.0], ["TopMetal1", 876.96, 1425.0], ["TopMetal1", 952.56, 1425.0], ["TopMetal1", 1028.16, 1425.0], ["TopMetal1", 1103.76, 1425.0], ["TopMetal1", 1179.36, 1425.0], ["TopMetal1", 1254.96, 1425.0], ["TopMetal1", 1330.56, 1425.0], ["TopMetal1", 1406.16, 1425.0], ["TopMetal1", 1481.76, 1425.0], ["TopMetal1", 1557.36, 1425.0], ["TopMetal1", 1632.96, 1425.0], ["TopMetal1", 1708.56, 1425.0], ["TopMetal1", 1784.16, 1425.0], ["TopMetal1", 1859.76, 1425.0], ["TopMetal1", 1935.36, 1425.0], ["TopMetal1", 2010.96, 1425.0], ["TopMetal1", 2086.56, 1425.0], ["TopMetal1", 2162.16, 1425.0]]
+sources.VSS = [["TopMetal1", 35.36, 75.0], ["TopMetal1", 110.96, 75.0], ["TopMetal1", 186.56, 75.0], ["TopMetal1", 262.16, 75.0], ["TopMetal1", 337.76, 75.0], ["TopMetal1", 413.36, 75.0], ["TopMetal1", 488.96, 75.0], ["TopMetal1", 564.56, 75.0], ["TopMetal1", 640.16, 75.0], ["TopMetal1", 715.76, 75.0], ["TopMetal1", 791.36, 75.0], ["TopMetal1", 866.96, 75.0], ["TopMetal1", 942.56, 75.0], ["TopMetal1", 1018.16, 75.0], ["TopMetal1", 1093.76, 75.0], ["TopMetal1", 1169.36, 75.0], ["TopMetal1", 1244.96, 75.0], ["TopMetal1", 1320.56, 75.0], ["TopMetal1", 1396.16, 75.0], ["TopMetal1", 1471.76, 75.0], ["TopMetal1", 1547.36, 75.0], ["TopMetal1", 1622.96, 75.0], ["TopMetal1", 1698.56, 75.0], ["TopMetal1", 1774.16, 75.0], ["TopMetal1", 1849.76, 75.0], ["TopMetal1", 1925.36, 75.0], ["TopMetal1", 2000.96, 75.0], ["TopMetal1", 2076.56, 75.0], ["TopMetal1", 2152.16, 75.0], ["TopMetal1", 35.36, 225.0], ["TopMetal1", 110.96, 225.0], ["TopMetal1", 186.56, 225.0], ["TopMetal1", 262.16, 225.0], ["TopMetal1", 337.76, 225.0], ["TopMetal1", 413.36, 225.0], ["TopMetal1", 488.96, 225.0], ["TopMetal1", 564.56, 225.0], ["TopMetal1", 640.16, 225.0], ["TopMetal1", 715.76, 225.0], ["TopMetal1", 791.36, 225.0], ["TopMetal1", 866.96, 225.0], ["TopMetal1", 942.56, 225.0], ["TopMetal1", 1018.16, 225.0], ["TopMetal1", 1093.76, 225.0], ["TopMetal1", 1169.36, 225.0], ["TopMetal1", 1244.96, 225.0], ["TopMetal1", 1320.56, 225.0], ["TopMetal1", 1396.16, 225.0], ["TopMetal1", 1471.76, 225.0], ["TopMetal1", 1547.36, 225.0], ["TopMetal1", 1622.96, 225.0], ["TopMetal1", 1698.56, 225.0], ["TopMetal1", 1774.16, 225.0], ["TopMetal1", 1849.76, 225.0], ["TopMetal1", 1925.36, 225.0], ["TopMetal1", 2000.96, 225.0], ["TopMetal1", 2076.56, 225.0], ["TopMetal1", 2152.16, 225.0], ["TopMetal1", 35.36, 375.0], ["TopMetal1", 110.96, 375.0], ["TopMetal1", 186.56, 375.0], ["TopMetal1", 262.16, 375.0], ["TopMetal1", 337.76, 375.0], ["TopMetal1", 413.36, 375.0], ["TopMetal1", 488.96, 375.0], ["TopMetal1", 564.56, 375.0], ["TopMetal1", 640.16, 375.0], ["TopMetal1", 715.76, 375.0], ["TopMetal1", 791.36, 375.0], ["TopMetal1", 866.96, 375.0], ["TopMetal1", 942.56, 375.0], ["TopMetal1", 1018.16, 375.0], ["TopMetal1", 1093.76, 375.0], ["TopMetal1", 1169.36, 375.0], ["TopMetal1", 1244.96, 375.0], ["TopMetal1", 1320.56, 375.0], ["TopMetal1", 1396.16, 375.0], ["TopMetal1", 1471.76, 375.0], ["TopMetal1", 1547.36, 375.0], ["TopMetal1", 1622.96, 375.0], ["TopMetal1", 1698.56, 375.0], ["TopMetal1", 1774.16, 375.0], ["TopMetal1", 1849.76, 375.0], ["TopMetal1", 1925.36, 375.0], ["TopMetal1", 2000.96, 375.0], ["TopMetal1", 2076.56, 375.0], ["TopMetal1", 2152.16, 375.0], ["TopMetal1", 35.36, 525.0], ["TopMetal1", 110.96, 525.0], ["TopMetal1", 186.56, 525.0], ["TopMetal1", 262.16, 525.0], ["TopMetal1", 337.76, 525.0], ["TopMetal1", 413.36, 525.0], ["TopMetal1", 488.96, 525.0], ["TopMetal1", 564.56, 525.0], ["TopMetal1", 640.16, 525.0], ["TopMetal1", 715.76, 525.0], ["TopMetal1", 791.36, 525.0], ["TopMetal1", 866.96, 525.0], ["TopMetal1", 942.56, 525.0], ["TopMetal1", 1018.16, 525.0], ["TopMetal1", 1093.76, 525.0], ["TopMetal1", 1169.36, 525.0], ["TopMetal1", 1244.96, 525.0], ["TopMetal1", 1320.56, 525.0], ["TopMetal1", 1396.16, 525.0], ["TopMetal1", 1471.76, 525.0], ["TopMetal1", 1547.36, 525.0], ["TopMetal1", 1622.96, 525.0], ["TopMetal1", 1698.56, 525.0], ["TopMetal1", 1774.16, 525.0], ["TopMetal1", 1849.76, 525.0], ["TopMetal1", 1925.36, 525.0], ["TopMetal1", 2000.96, 525.0], ["TopMetal1", 2076.56, 525.0], ["TopMetal1", 2152.16, 525.0], ["TopMetal1", 35.36, 675.0], ["TopMetal1", 110.96, 675.0], ["TopMetal1", 186.56, 675.0], ["TopMetal1", 262.16, 675.0], ["TopMetal1", 337.76, 675.0], ["TopMetal1", 413.36, 675.0], ["TopMetal1", 488.96, 675.0], ["TopMetal1", 564.56, 675.0], ["TopMetal1", 640.16, 675.0], ["TopMetal1", 715.76, 675.0], ["TopMetal1", 791.36, 675.0], ["TopMetal1", 866.96, 675.0], ["TopMetal1", 942.56, 675.0], ["TopMetal1", 1018.16, 675.0], ["TopMetal1", 1093.76, 675.0], ["TopMetal1", 1169.36, 675.0], ["TopMetal1", 1244.96, 675.0], ["TopMetal1", 1320.56, 675.0], ["TopMetal1", 1396.16, 675.0], ["TopMetal1", 1471.76, 675.0], ["TopMetal1", 1547.36, 675.0], ["TopMetal1", 1622.96, 675.0], ["TopMetal1", 1698.56, 675.0], ["TopMetal1", 1774.16, 675.0], ["TopMetal1", 1849.76, 675.0], ["TopMetal1", 1925.36, 675.0], ["TopMetal1", 2000.96, 675.0], ["TopMetal1", 2076.56, 675.0], ["TopMetal1", 2152.16, 675.0], ["TopMetal1", 35.36, 825.0], ["TopMetal1", 110.96, 825.0], ["TopMetal1", 186.56, 825.0], ["TopMetal1", 262.16, 825.0], ["TopMetal1", 337.76, 825.0], ["TopMetal1", 413.36, 825.0], ["TopMetal1", 488.96, 825.0], ["TopMetal1", 564.56, 825.0], ["TopMetal1", 640.16, 825.0], ["TopMetal1", 715.76, 825.0], ["TopMetal1", 791.36, 825.0], ["TopMetal1", 866.96, 825.0], ["TopMetal1", 942.56, 825.0], ["TopMetal1", 1018.16, 825.0], ["TopMetal1", 1093.76, 825.0], ["TopMetal1", 1169.36, 825.0], ["TopMetal1", 1244.96, 825.0], ["TopMetal1", 1320.56, 825.0], ["TopMetal1", 1396.16, 825.0], ["TopMetal1", 1471.76, 825.0], ["TopMetal1", 1547.36, 825.0], ["TopMetal1", 1622.96, 825.0], ["TopMetal1", 1698.56, 825.0], ["TopMetal1", 1774.16, 825.0], ["TopMetal1", 1849.76, 825.0], ["TopMetal1", 1925.36, 825.0], ["TopMetal1", 2000.96, 825.0], ["TopMetal1", 2076.56, 825.0], ["TopMetal1", 2152.16, 825.0], ["TopMetal1", 35.36, 975.0], ["TopMetal1", 110.96, 975.0], ["TopMetal1", 186.56, 975.0], ["TopMetal1", 262.16, 975.0], ["TopMetal1", 337.76, 975.0], ["TopMetal1", 413.36, 975.0], ["TopMetal1", 488.96, 975.0], ["TopMetal1", 564.56, 975.0], ["TopMetal1", 640.16, 975.0], ["TopMetal1", 715.76, 975.0], ["TopMetal1", 791.36, 975.0], ["TopMetal1", 866.96, 975.0], ["TopMetal1", 942.56, 975.0], ["TopMetal1", 1018.16, 975.0], ["TopMetal1", 1093.76, 975.0], ["TopMetal1", 1169.36, 975.0], ["TopMetal1", 1244.96, 975.0], ["TopMetal1", 1320.56, 975.0], ["TopMetal1", 1396.16, 975.0], ["TopMetal1", 1471.76, 975.0], ["TopMetal1", 1547.36, 975.0], ["TopMetal1", 1622.96, 975.0], ["TopMetal1", 1698.56, 975.0], ["TopMetal1", 1774.16, 975.0], ["TopMetal1", 1849.76, 975.0], ["TopMetal1", 1925.36, 975.0], ["TopMetal1", 2000.96, 975.0], ["TopMetal1", 2076.56, 975.0], ["TopMetal1", 2152.16, 975.0], ["TopMetal1", 35.36, 1125.0], ["TopMetal1", 110.96, 1125.0], ["TopMetal1", 186.56, 1125.0], ["TopMetal1", 262.16, 1125.0], ["TopMetal1", 337.76, 1125.0], ["TopMetal1", 413.36, 1125.0], ["TopMetal1", 488.96, 1125.0], ["TopMetal1", 564.56, 1125.0], ["TopMetal1", 640.16, 1125.0], ["TopMetal1", 715.76, 1125.0], ["TopMetal1", 791.36, 1125.0], ["TopMetal1", 866.96, 1125.0], ["TopMetal1", 942.56, 1125.0], ["TopMetal1", 1018.16, 1125.0], ["TopMetal1", 1093.76, 1125.0], ["TopMetal1", 1169.36, 1125.0], ["TopMetal1", 1244.96, 1125.0], ["TopMetal1", 1320.56, 1125.0], ["TopMetal1", 1396.16, 1125.0], ["TopMetal1", 1471.76, 1125.0], ["TopMetal1", 1547.36, 1125.0], ["TopMetal1", 1622.96, 1125.0], ["TopMetal1", 1698.56, 1125.0], ["TopMetal1", 1774.16, 1125.0], ["TopMetal1", 1849.76, 1125.0], ["TopMetal1", 1925.36, 1125.0], ["TopMetal1", 2000.96, 1125.0], ["TopMetal1", 2076.56, 1125.0], ["TopMetal1", 2152.16, 1125.0], ["TopMetal1", 35.36, 1275.0], ["TopMetal1", 110.96, 1275.0], ["TopMetal1", 186.56, 1275.0], ["TopMetal1", 262.16, 1275.0], ["TopMetal1", 337.76, 1275.0], ["TopMetal1", 413.36, 1275.0], ["TopMetal1", 488.96, 1275.0], ["TopMetal1", 564.56, 1275.0], ["TopMetal1", 640.16, 1275.0], ["TopMetal1", 715.76, 1275.0], ["TopMetal1", 791.36, 1275.0], ["TopMetal1", 866.96, 1275.0], ["TopMetal1", 942.56, 1275.0], ["TopMetal1", 1018.16, 1275.0], ["TopMetal1", 1093.76, 1275.0], ["TopMetal1", 1169.36, 1275.0], ["TopMetal1", 1244.96, 1275.0], ["TopMetal1", 1320.56, 1275.0], ["TopMetal1", 1396.16, 1275.0], ["TopMetal1", 1471.76, 1275.0], ["TopMetal1", 1547.36, 1275.0], ["TopMetal1", 1622.96, 1275.0], ["TopMetal1", 1698.56, 1275.0], ["TopMetal1", 1774.16, 1275.0], ["TopMetal1", 1849.76, 1275.0], ["TopMetal1", 1925.36, 1275.0], ["TopMetal1", 2000.96, 1275.0], ["TopMetal1", 2076.56, 1275.0], ["TopMetal1", 2152.16, 1275.0], ["TopMetal1", 35.36, 1425.0], ["TopMetal1", 110.96, 1425.0], ["TopMetal1", 186.56, 1425.0], ["TopMetal1", 262.16, 1425.0], ["TopMetal1", 337.76, 1425.0], ["TopMetal1", 413.36, 1425.0], ["TopMetal1", 488.96, 1425.0], ["TopMetal1", 564.56, 1425.0], ["TopMetal1", 640.16, 1425.0], ["TopMetal1", 715.76, 1425.0], ["TopMetal1", 791.36, 1425.0], ["TopMetal1", 866.96, 1425.0], ["TopMetal1", 942.56, 1425.0], ["TopMetal1", 1018.16, 1425.0], ["TopMetal1", 1093.76, 1425.0], ["TopMetal1", 1169.36, 1425.0], ["TopMetal1", 1244.96, 1425.0], ["TopMetal1", 1320.56, 1425.0], ["TopMetal1", 1396.16, 1425.0], ["TopMetal1", 1471.76, 1425.0], ["TopMetal1", 1547.36, 1425.0], ["TopMetal1", 1622.96, 1425.0], ["TopMetal1", 1698.56, 1425.0], ["TopMetal1", 1774.16, 1425.0], ["TopMetal1", 1849.76, 1425.0], ["TopMetal1", 1925.36, 1425.0], ["TopMetal1", 2000.96, 1425.0], ["TopMetal1", 2076.56, 1425.0], ["TopMetal1", 2152.16, 1425.0]]
