@@ -41,6 +41,27 @@ incheon_qtr_four_lane,setup_slack_ns,0.489167
 incheon_qtr_four_lane,synth_cells,67539
 incheon_qtr_four_lane,timed_endpoints,63761
 incheon_qtr_four_lane,wire_length_um,6.98179e+06
+incheon_qtr_metal_eco,bench_angle_latency_cycles,22
+incheon_qtr_metal_eco,bench_coincident_loop_latency_cycles,45
+incheon_qtr_metal_eco,bench_idle_end_ns,39254
+incheon_qtr_metal_eco,bench_idle_start_ns,11834
+incheon_qtr_metal_eco,bench_loop_latency_cycles,23
+incheon_qtr_metal_eco,bench_samples_per_cycle,1
+incheon_qtr_metal_eco,bench_workload_end_ns,89514
+incheon_qtr_metal_eco,bench_workload_start_ns,3821
+incheon_qtr_metal_eco,cell_area_um2,1.06775e+06
+incheon_qtr_metal_eco,core_area_um2,3.16951e+06
+incheon_qtr_metal_eco,die_area_um2,3.2856e+06
+incheon_qtr_metal_eco,excepted_endpoints,16802
+incheon_qtr_metal_eco,exceptions,16
+incheon_qtr_metal_eco,hold_slack_ns,0.059802
+incheon_qtr_metal_eco,max_delays_ns,8.5
+incheon_qtr_metal_eco,period_ns,8.51
+incheon_qtr_metal_eco,power_mw,81.0052
+incheon_qtr_metal_eco,setup_slack_ns,0.167874
+incheon_qtr_metal_eco,synth_cells,53478
+incheon_qtr_metal_eco,timed_endpoints,50149
+incheon_qtr_metal_eco,wire_length_um,4.58614e+06
 incheon_qtr_sky130,bench_angle_latency_cycles,22
 incheon_qtr_sky130,bench_coincident_loop_latency_cycles,45
 incheon_qtr_sky130,bench_idle_end_ns,47774
