@@ -226,6 +226,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``metal_only_eco.rst``
+   * - metal-only ECO, whole sign-off and own checks (``make signoff-metal-eco-whole``)
+     - ``ba84a02``
+     - sign-off
+     - +0.168
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 1,067,747 cells
+     - ``metal_only_eco.rst``
    * - four-lane derivative on the RTL: bench, coverage and mutants, own reset and loop latency checks
      - ``0eb50e6``
      - bench

@@ -74,6 +74,18 @@ Runs
      - ``7da08d7``
      - 46 s
      - every check failed its bad inputs, the ECO-list check on four, and passed its good one
+   * - ``make metal-eco THREADS=8``, on the clean-checkout build of release 1.1
+     - ``36eb736``
+     - 46 s
+     - ECO list check passed; the same summary as below
+   * - ``signoff run signoff/incheon_qtr_metal_eco.toml -j 4 --record``, own ``--out``, same build
+     - ``5e12d28``
+     - 43 min
+     - ``SIGNOFF PASS incheon_qtr_metal_eco`` (30 passed), figures written to ``runs/signoff.csv``
+   * - ``make signoff-metal-eco-whole THREADS=4``, same build
+     - ``ba84a02``
+     - 61 min
+     - ``SIGNOFF PASS incheon_qtr_metal_eco`` (31 passed, the record check among them), every own check passed
 
 The ECO script itself takes about 20 seconds: extraction, an incremental global route of the three changed nets and a
 detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the ECO-list check
@@ -201,12 +213,57 @@ inverter pair keeps the function.
 The release figures are from the whole sign-off run of the release layout. The slack of the changed path is far
 from the worst, so every corner's worst slack is unchanged to the picosecond.
 
+Whole sign-off and own checks
+-----------------------------
+
+``make signoff-metal-eco-whole`` runs every check of the sign-off on the ECO layout, then our own checks on it as on
+the release layout. The ECO's configuration now holds the release's power analysis, with the same TopMetal1 sources
+(``scripts/power_sources.py`` writes the same lines from the ECO's DEF), so power, IR drop and idle power are judged
+as they were on the release. The run at ``ba84a02``, on the ECO layout rebuilt from the clean-checkout build of
+release 1.1 (``36eb736``), passed; excerpt of its summary::
+
+    PASS  equiv        6 of 6 items passed, 222 s
+    PASS  frozen       9 of 9 items passed, 1019 s
+    PASS  coverage     3 of 3 items passed, 1235 s
+    PASS  slack        39 of 39 items passed, 1355 s
+    PASS  lvs          11 of 11 items passed, 1665 s
+    PASS  gatesim      20 of 20 items passed, 2269 s
+    PASS  rtl          7 of 7 items passed, 2449 s
+    PASS  ir           2 of 2 items passed, 2581 s
+    PASS  drc          3 of 3 items passed, 2636 s
+    PASS  mutants      2 of 2 items passed, 2748 s
+            note: survivor 12 (all): rtl/qtr_frontend.sv:21: u_frontend.input_valid is never reset
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS incheon_qtr_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures and those of our checks, beside the release layout's from the whole sign-off of release 1.0:
+
+=====================================  ====================  ====================
+Figure                                 Release layout        ECO layout
+=====================================  ====================  ====================
+setup slack, func, slow                +0.168 ns             +0.168 ns
+hold slack, fast                       +0.060 ns             +0.060 ns
+power, workload                        81.0 mW               81.0 mW
+static IR drop                         0.073%                0.073%
+coverage, lines / branches             100% / 99.8%          100% / 99.8%
+mutants, all / control                 96.7% / 100%          96.7% / 100%
+utilization                            52.63%                52.63%
+core_clk insertion / skew, slow        2.118 / 0.377 ns      2.118 / 0.377 ns
+core_clk insertion / skew, fast        0.911 / 0.146 ns      0.911 / 0.146 ns
+idle power share                       7.13%                 7.13%
+grid current, TopMetal2                passed                passed
+reset X, valid-stage reset (netlist)   passed                passed, 0 of 6 stages skipped
+loop latency at the lanes              passed                passed
+scan shift                             eight chains          eight chains, 0 wrong bits
+=====================================  ====================  ====================
+
+The scan check compares the chains with the lengths that the flow reported in its global placement step's own log:
+the same lines that the placement stage's log holds in the release's checks.
+
 Not run
 -------
 
-- Of the sign-off, the ECO layout was not put through rtl, gatesim, crossings, clocks, corners, parasitics, sdc,
-  constrained, exceptions, macros, grid, power and ir, nor through the kit's extra DRC rules.
-- Our own checks (clock tree, scan shift, the netlist reset simulations, TopMetal2, grid current) were not run on it.
+- The kit's extra DRC rules were not run on the ECO layout; the whole run, like the release's, leaves them out.
 - ``make views`` reads the release database only, so no abstract, timing model or SPEF of the ECO layout was written.
 - The ECO's router never met the stop on a pin without access point. The script does not yet destroy the wires of
   the nets named in that message and route again.
@@ -214,5 +271,3 @@ Not run
   the equivalence against the netlist synthesized from the patched RTL, which we have not tried.
 - The ECO-list check reads the connections and routing statements of the DEFs, not the wires' shapes or the GDS.
   The sign-off's routing, DRC and LVS checks judge those.
-- The sign-off was not run again after ``7da08d7``. That commit changes only our check and its targets, and the ECO layout it read
-  is the one the run of ``e7b8758`` judged.

@@ -8,7 +8,7 @@ The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.1
 
-Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels, and the derivative's layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane`, 30 passed, 55 minutes); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records, and add a whole sign-off target and the release's power analysis for the metal-only ECO of release 1.0, which build no layout of either level. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels, and the derivative's layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane`, 30 passed, 55 minutes); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
 
 Closed:
 - The derivative's layout on the planned four-lane floorplan (history RAMs at the corners, code RAMs one channel inward, lane 3 in the south-east quadrant, the shared units and six clock gates on the central cross), 840 spare cells and the ECO stage, from the flow files of `1c26e94`.
@@ -39,7 +39,7 @@ Closed:
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
 - The kit's extra DRC rules on the release layout, in a sign-off run of their own (`signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 3 h 39 min ([runs/extra_drc_rules.rst](runs/extra_drc_rules.rst)).
 - Hand-off views (`make views`): abstract LEF, SPEF for each corner (since release 1.1 the sign-off run's own), a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
-- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
+- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged. Since release 1.1 the ECO layout also passes the whole sign-off and every own check (`make signoff-metal-eco-whole` at `ba84a02`: `SIGNOFF PASS incheon_qtr_metal_eco`, 31 passed, with the release's power analysis; every figure equals the release layout's) ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
 - A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
 
@@ -49,7 +49,7 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models still read more output setup slack at a top than sign-off, within the 0.17 ns bound. Part of the earlier gap came from our own extraction for the views (a tenth of the via resistance, 3 to 5% less capacitance on long nets); the views now take the sign-off run's parasitics, and what remains is the model's own (up to 0.088 ns at release 1.0 and 0.125 ns at the derivative, on `scan_out` ports at the slow corner). The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
-- The metal-only ECO's layout was judged on the sign-off's frozen, goals, bench, equiv, structure, placement, DRC, LVS, routing, antenna, slack and electrical checks only, and `make views` does not yet write its hand-off views. No fix that changes the function has been tried with the spares.
+- `make views` does not yet write the metal-only ECO's hand-off views, and the kit's extra DRC rules have not run on its layout. No fix that changes the function has been tried with the spares.
 - The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO), and the metal-only ECO repeats the ECO stage's summary lines. The ECO stage's copies were not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
 - Release 1.0's synthesis reads the PDK's cell library (revision 0.1.4), while its layout, sign-off and views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic. It is kept so that release 1.0's netlist stays as signed off; the derivative reads 0.1.3 throughout.
 
@@ -85,6 +85,7 @@ Each command builds release 1.0 by default and the four-lane derivative with `LE
 | `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative, whose LU.c group needs about 6 h |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
+| `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
 | `make check-selftest` | each own check on its bad inputs |
 
 Every result of the release comes from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout. A clean checkout of `fccf3ad` with an empty `build/` and an empty HOME then rebuilt the same final DEF and netlist, byte for byte, and its `make signoff` passed again (`SIGNOFF PASS incheon_qtr`, 30 passed, the reference open only on its pending rows, every own check passed, 50 minutes at 8 threads).
