@@ -316,3 +316,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0 in the finished groups
      - 
      - ``release_1_1.rst``
+   * - four-lane derivative, the kit's extra DRC rules again (``--only drc -j 8``), clean-checkout build, not finished
+     - ``36eb736``
+     - every group but LU.c
+     - 
+     - 
+     - 
+     - 
+     - 0 in the finished groups
+     - 
+     - ``release_1_1.rst``

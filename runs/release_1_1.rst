@@ -42,7 +42,12 @@ Runs
      - ``1c26e94``
      - over 5 h, not finished at this landing
      - every rule group but the latch-up group (LU.c and LU.c1) finished with no marker, and the main decks too;
-       the latch-up group was still running on one core
+       the latch-up group was still running on one core when the working session ended
+   * - the same, ``-j 8``, own ``--out``, on the clean-checkout build (the same DEF and netlist)
+     - ``36eb736``
+     - started at 21:28, not finished at this landing
+     - every rule group but the latch-up group finished with no marker again, group 0 in 15,107 s; the latch-up
+       group, started at 21:40, was running on one core
    * - ``.ci/run``, clean checkout, empty HOME
      - ``0eb9230``
      - 16 min
@@ -214,11 +219,12 @@ every lane's full-scale flags now catches mutant 108, which had survived in its 
 Open
 ----
 
-- The kit's extra DRC rules on the derivative's layout had not finished at this landing. The run was started at
-  16:21 on the layout of ``1c26e94``, which the clean checkout rebuilt with the same DEF and netlist. Every rule
-  group but the latch-up group finished with no marker. The largest of them took 15,295 s on one core, 1.7 times its
-  9,015 s on release 1.0's die, so the latch-up group (12,785 s there) needs about 6 h here. It has to run again in a
-  session that starts with it, with ``patience`` of at least 6 in its configuration, which it has.
+- The kit's extra DRC rules on the derivative's layout have not yet run to their end. The first run was started at
+  16:21 on the layout of ``1c26e94``, which the clean checkout rebuilt with the same DEF and netlist, and ended with
+  its working session. The second, on the clean checkout's build of ``36eb736``, was started first in the next
+  session. In both, every rule group but the latch-up group finished with no marker. Group 0 took 15,295 s and
+  15,107 s on one core, 1.7 times its 9,015 s on release 1.0's die, so the latch-up group (12,785 s there) needs
+  about 21,400 s here, within the configuration's ``patience`` of 6; it had not finished at this landing.
 - Clock insertion leaves 0.04 ns under the review's 2.4 ns bound at the slow corner.
 - The ECO stage's own extraction reads a tenth of the technology LEF's via resistance, as the views' did. Its slack
   has matched the sign-off's within 17 ps on release 1.0, and changing it would rebuild release 1.0's layout.

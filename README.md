@@ -20,7 +20,7 @@ Closed:
 - Hand-off views of both levels from `make views`, now written on the sign-off run's parasitics; the derivative's top-level read keeps every port within 0.125 ns of sign-off on the unsafe side.
 
 Open (in [signoff/pending](signoff/pending) with its reason, or below):
-- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 4`) had not finished at this landing. Every rule group but the latch-up group (LU.c) finished with no marker, and the main decks pass in the whole sign-off. The other groups took 1.7 times as long as on release 1.0's die, so the latch-up group needs about 6 h on one core; it has to run again in a session that starts with it ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 8`) have not yet run to their end. In the run on the clean-checkout build of `36eb736`, every rule group but the latch-up group (LU.c, LU.c1) finished with no marker, and the main decks pass in the whole sign-off. Group 0 took 15,107 s on one core, 1.68 times its time on release 1.0's die, so the latch-up group needs about 21,400 s; it had not finished at this landing ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The derivative's reference keeps its 22 no-layout rows, as release 1.0's does.
 - Two mutants survive at four lanes, both equivalent at the ports: the front end's valid register without a reset (as in release 1.0), and the normalizer's busy flag stuck high, which only holds the shared clock gate open and so changes idle power alone ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
 - Clock insertion at the slow corner is 2.360 ns, 0.04 ns under the review's 2.4 ns bound and 0.34 ns under the specification's 2.7 ns.
