@@ -316,13 +316,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0 in the finished groups
      - 
      - ``release_1_1.rst``
-   * - four-lane derivative, the kit's extra DRC rules again (``--only drc -j 8``), clean-checkout build, not finished
+   * - four-lane derivative, the kit's extra DRC rules (``--only drc -j 8``, ``patience = 6``), clean-checkout build
      - ``36eb736``
-     - every group but LU.c
+     - DRC
      - 
      - 
      - 
      - 
-     - 0 in the finished groups
+     - 0, main decks and every extra rule group
      - 
      - ``release_1_1.rst``

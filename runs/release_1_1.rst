@@ -45,9 +45,9 @@ Runs
        the latch-up group was still running on one core when the working session ended
    * - the same, ``-j 8``, own ``--out``, on the clean-checkout build (the same DEF and netlist)
      - ``36eb736``
-     - started at 21:28, not finished at this landing
-     - every rule group but the latch-up group finished with no marker again, group 0 in 15,107 s; the latch-up
-       group, started at 21:40, was running on one core
+     - 6 h 1 min
+     - ``PASS drc`` (3 of 3 items), no marker in any rule group; group 0 took 15,107 s and the latch-up group
+       20,932 s, each on one core
    * - ``.ci/run``, clean checkout, empty HOME
      - ``0eb9230``
      - 16 min
@@ -185,6 +185,33 @@ and count only the design's own bench for coverage and mutants (``signoff run si
 
 Its figures equal those of the clean-checkout run: setup +0.489 ns (func, slow), hold +0.042 ns (fast), 105.74 mW.
 
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules, which the sign-off leaves out of a release of over 10,000 cells, passed on the
+derivative's layout in a run of their own (``signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc
+-j 8 --out build/signoff/four_lane_extra_rules``, on the clean checkout's build of ``36eb736``, whose DEF and netlist
+equal those of the layout of ``1c26e94``). Excerpt::
+
+    PASS  drc          3 of 3 items passed, 21646 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL incheon_qtr_four_lane_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is partial only because ``--only drc`` leaves the other checks out, which the derivative's whole sign-off
+passes on the same layout. A first run on the layout of ``1c26e94`` ended with its working session before the
+latch-up group had finished.
+
+=========================================  ==============  ==============
+Rule group                                 Release 1.0     Derivative
+=========================================  ==============  ==============
+main deck: wells, front end, back end      10 to 16 min    12 to 15 min
+extra group 0                              9,015 s         15,107 s
+extra groups 1, 2 and 3                    19 to 22 min    29 to 35 min
+extra group 4 (LU.c, LU.c1)                12,785 s        20,932 s
+extra group 5                              11 min          15 min
+=========================================  ==============  ==============
+
 Own checks
 ----------
 
@@ -219,12 +246,6 @@ every lane's full-scale flags now catches mutant 108, which had survived in its 
 Open
 ----
 
-- The kit's extra DRC rules on the derivative's layout have not yet run to their end. The first run was started at
-  16:21 on the layout of ``1c26e94``, which the clean checkout rebuilt with the same DEF and netlist, and ended with
-  its working session. The second, on the clean checkout's build of ``36eb736``, was started first in the next
-  session. In both, every rule group but the latch-up group finished with no marker. Group 0 took 15,295 s and
-  15,107 s on one core, 1.7 times its 9,015 s on release 1.0's die, so the latch-up group (12,785 s there) needs
-  about 21,400 s here, within the configuration's ``patience`` of 6; it had not finished at this landing.
 - Clock insertion leaves 0.04 ns under the review's 2.4 ns bound at the slow corner.
 - The ECO stage's own extraction reads a tenth of the technology LEF's via resistance, as the views' did. Its slack
   has matched the sign-off's within 17 ps on release 1.0, and changing it would rebuild release 1.0's layout.

@@ -17,10 +17,10 @@ Closed:
 - Every own check on the derivative's final layout: utilization (52.58%), insertion and skew at every corner, idle power (6.81% with all four lanes disabled), grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes (four coincident dumps), and the scan shift through all eight chains (seven of 1,495 flops and one of 88, review finding D2).
 - The bench passes every run at four lanes on the RTL and on the synthesized and final netlists; the latency run has all four lanes end a period on one edge (angle latency 24 cycles, coincident loop latency 56) ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
 - The four-lane sky130 reference maps with no unresolved instance, passes the early constraint check and the bench on its netlist, and its run is open only on its 22 no-layout rows ([runs/four_lane_reference.rst](runs/four_lane_reference.rst)).
+- The kit's extra DRC rules on the derivative's layout, in a sign-off run of their own on the clean-checkout build of `36eb736` (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 8`): `PASS drc`, every rule group with no marker, 6 h 1 min, of which the latch-up group (LU.c, LU.c1) took 20,932 s on one core ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - Hand-off views of both levels from `make views`, now written on the sign-off run's parasitics; the derivative's top-level read keeps every port within 0.125 ns of sign-off on the unsafe side.
 
 Open (in [signoff/pending](signoff/pending) with its reason, or below):
-- The kit's extra DRC rules on the derivative's layout (`signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 8`) have not yet run to their end. In the run on the clean-checkout build of `36eb736`, every rule group but the latch-up group (LU.c, LU.c1) finished with no marker, and the main decks pass in the whole sign-off. Group 0 took 15,107 s on one core, 1.68 times its time on release 1.0's die, so the latch-up group needs about 21,400 s; it had not finished at this landing ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The derivative's reference keeps its 22 no-layout rows, as release 1.0's does.
 - Two mutants survive at four lanes, both equivalent at the ports: the front end's valid register without a reset (as in release 1.0), and the normalizer's busy flag stuck high, which only holds the shared clock gate open and so changes idle power alone ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
 - Clock insertion at the slow corner is 2.360 ns, 0.04 ns under the review's 2.4 ns bound and 0.34 ns under the specification's 2.7 ns.
@@ -82,7 +82,7 @@ Each command builds release 1.0 by default and the four-lane derivative with `LE
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
 | `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
 | `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative, whose LU.c group needs about 6 h |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min) |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
