@@ -381,7 +381,7 @@ height         1,690 um            1,660 um
 area           4,284,150 um2       4,158,300 um2
 =============  ==================  ==================
 
-That core holds cells and macros at 52.6%. Exactly 52% would need ``(1.5 H - 30) (H - 30) = 4,202,844``, so H of 1,699 um, 9 um taller. We kept the plan's die because the difference lies well inside the floorplan check's 2 points and the clock tree trial was made on it. The die area is a goal of the derivative's sign-off configuration.
+That core holds cells and macros at 52.6%. Exactly 52% would need ``(1.5 H - 30) (H - 30) = 4,202,844``, so H of 1,699 um, 9 um taller. We kept the plan's die because the difference lies well inside the floorplan check's 2 points and the clock tree trial was made on it. The die area is a goal of the derivative's locked limits.
 
 Clock tree
 ~~~~~~~~~~

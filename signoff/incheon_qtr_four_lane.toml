@@ -33,14 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after the first global placement"
 
-# OUTLINE
-# Fixed from the first four-lane placement and its routed clock tree: a 3:2 die of 2,535 x 1,690 um holds cells and
-# macros at 52% of the core. The locked limits take it over later.
-[[goal]]
-figure = "die_area_um2"
-min = 4284150
-max = 4284150
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

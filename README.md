@@ -12,7 +12,7 @@ Release 1.1 is commit `36eb736`, and its figures come from that commit. The comm
 
 Closed:
 - The derivative's layout on the planned four-lane floorplan (history RAMs at the corners, code RAMs one channel inward, lane 3 in the south-east quadrant, the shared units and six clock gates on the central cross), 840 spare cells and the ECO stage, from the flow files of `1c26e94`.
-- The clock tree trial before the outline was fixed (review finding D1): 2.360 ns insertion and 0.343 ns skew at the slow corner over every sink and the twelve SRAM clock pins, with the cross held at the release's 250 um ([runs/four_lane_clock_trial.rst](runs/four_lane_clock_trial.rst)). The outline of 2,535 x 1,690 um is a goal of the derivative's configuration.
+- The clock tree trial before the outline was fixed (review finding D1): 2.360 ns insertion and 0.343 ns skew at the slow corner over every sink and the twelve SRAM clock pins, with the cross held at the release's 250 um ([runs/four_lane_clock_trial.rst](runs/four_lane_clock_trial.rst)). The outline of 2,535 x 1,690 um is a goal of the derivative's locked limits, which now hold it in place of its configuration.
 - The derivative's whole sign-off: setup +0.489 ns (func, slow), +0.770 ns (shift, slow), hold +0.042 ns (fast), DRC 0, LVS, routing, antennas, grid, static IR drop (0.085%), power (105.7 mW), clocks, electrical limits, crossings, structure, equivalence, the RTL comparison, gate-level runs, coverage (100% of lines, 99.8% of branches), mutants, the goals and the record.
 - Every own check on the derivative's final layout: utilization (52.58%), insertion and skew at every corner, idle power (6.81% with all four lanes disabled), grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes (four coincident dumps), and the scan shift through all eight chains (seven of 1,495 flops and one of 88, review finding D2).
 - The bench passes every run at four lanes on the RTL and on the synthesized and final netlists; the latency run has all four lanes end a period on one edge (angle latency 24 cycles, coincident loop latency 56) ([runs/four_lane_function.rst](runs/four_lane_function.rst)).
