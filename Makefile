@@ -60,15 +60,31 @@ IHP_SYNTH_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(forea
 IHP_SYNTH_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
 IHP_SYNTH_TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 CLOCK_RAM_PINS := 12
+else ifeq ($(LEVEL),four_lane_130)
+# The speed grade: the derivative's RTL, outline and floorplan at a 7.692 ns core period, with constraints derived
+# from the released ones (scripts/grade_constraints.py) and no sky130 reference of its own
+IHP_NAME := incheon_qtr_four_lane_130
+SKY130_NAME :=
+IHP_DIR := $(BUILD)/ihp_four_lane_130
+IHP_FLOW_CONFIG := flow/ihp_four_lane_130/config.mk
+IHP_FLOW_DIRS := flow/ihp flow/ihp_four_lane flow/ihp_four_lane_130
+IHP_CONSTRAINTS := constraints/ihp_four_lane_130
+IHP_SYNTH_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lib/$(ram)_slow_1p08V_125C.lib)
+IHP_SYNTH_LEFS := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach ram,$(IHP_RAMS),$(IHP_SRAM)/lef/$(ram).lef)
+IHP_SYNTH_TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+CLOCK_RAM_PINS := 12
 else
-$(error LEVEL is release or four_lane, not $(LEVEL))
+$(error LEVEL is release, four_lane or four_lane_130, not $(LEVEL))
 endif
+# Released levels read the released constraints, and each level's flow settings lie in the folders of its
+# configuration and of the configurations that it includes
+IHP_CONSTRAINTS ?= constraints/ihp
 IHP_DESIGN := designs/$(IHP_NAME).json
 FUNCTION_RUN := $(if $(filter release,$(LEVEL)),function,function_$(LEVEL))
 SKY130_DESIGN := designs/$(SKY130_NAME).json
 IHP_SIGNOFF := signoff/$(IHP_NAME).toml
 SKY130_SIGNOFF := signoff/$(SKY130_NAME).toml
-IHP_FLOW_DIRS := flow/ihp $(filter-out flow/ihp,$(patsubst %/,%,$(dir $(IHP_FLOW_CONFIG))))
+IHP_FLOW_DIRS ?= flow/ihp $(filter-out flow/ihp,$(patsubst %/,%,$(dir $(IHP_FLOW_CONFIG))))
 
 include checks/checks.mk
 
@@ -79,18 +95,44 @@ SKY130_RTL ?= $(shell python3 scripts/design_files.py $(SKY130_DESIGN))
 SYNTH_DEFINES := $(shell python3 scripts/design_files.py --defines $(IHP_DESIGN))
 RTL_DEFINE_FLAGS := $(foreach define,$(SYNTH_DEFINES),-D$(define))
 
-.PHONY: all ci ci-release ci-four-lane function function-bench synth synth-sky130 place check-floorplan equivalence early cts \
+.PHONY: all ci ci-release ci-four-lane ci-four-lane-130 grade-constraints check-constraints function function-bench function-design synth synth-sky130 place check-floorplan equivalence early cts \
   grt route eco final views views-level views-sky130 signoff-run signoff-reference signoff signoff-level metal-eco \
-  metal-eco-list signoff-metal-eco signoff-metal-eco-whole FORCE
+  metal-eco-list signoff-metal-eco signoff-metal-eco-whole check-footprint check-footprint-final FORCE
 all: ci
 
 # Release 1.0 in full; the derivative's lock, design, bench, synthesis, placement, floorplan check and early sign-off
-ci: ci-release ci-four-lane
+ci: ci-release ci-four-lane ci-four-lane-130
 ci-release:
 	$(MAKE) --no-print-directory LEVEL=release function synth synth-sky130 place check-floorplan equivalence early \
 	  check-reset-x check-reset-valid check-loop-latency
 ci-four-lane:
 	$(MAKE) --no-print-directory LEVEL=four_lane function-bench synth synth-sky130 place check-floorplan early
+# The speed grade's derived constraints, lock and design, synthesis, placement, footprint and early sign-off
+ci-four-lane-130:
+	$(MAKE) --no-print-directory LEVEL=four_lane_130 check-constraints function-design synth place check-footprint early
+
+# CONSTRAINTS OF THE SPEED GRADE
+# Written from the released constraints of each mode, so that the two cannot drift apart: the committed copies must
+# equal what the script writes now, and the script must refuse a released file that it does not recognise.
+GRADE_PERIOD := 7.692
+GRADE_BOUND := 7.6
+GRADE_DATA_SLEW := 1.0
+GRADE_CLOCK_SLEW := 0.5
+grade_constraints = python3 scripts/grade_constraints.py --mode $1 --source constraints/ihp/$1.sdc --period $(GRADE_PERIOD) \
+  --bound $(GRADE_BOUND) --data-slew $(GRADE_DATA_SLEW) --clock-slew $(GRADE_CLOCK_SLEW)
+grade-constraints:
+	$(foreach mode,func shift,$(call grade_constraints,$(mode)) --out constraints/ihp_four_lane_130/$(mode).sdc;)
+
+check-constraints:
+	mkdir -p $(BUILD)/constraints
+	$(foreach mode,func shift,$(call grade_constraints,$(mode)) --out $(BUILD)/constraints/$(mode).sdc && \
+	  diff constraints/ihp_four_lane_130/$(mode).sdc $(BUILD)/constraints/$(mode).sdc;)
+	sed 's/-period 8.51/-period 8.0/' constraints/ihp/func.sdc > $(BUILD)/constraints/changed_period.sdc
+	if python3 scripts/grade_constraints.py --mode func --source $(BUILD)/constraints/changed_period.sdc --period $(GRADE_PERIOD) \
+	  --bound $(GRADE_BOUND) --data-slew $(GRADE_DATA_SLEW) --clock-slew $(GRADE_CLOCK_SLEW) --out $(BUILD)/constraints/changed.sdc \
+	  2> $(BUILD)/constraints/changed_period.log; then echo "grade constraints: accepted a released period of 8.0 ns"; exit 1; fi
+	grep -q "the released core clock is 8.0 ns" $(BUILD)/constraints/changed_period.log
+	@echo "grade constraints: the committed copies are current, and a changed released period is refused"
 
 # A flow setting as the flow reads it, with the derivative's settings over those of the release that it includes
 flow_setting = $(shell python3 scripts/flow_settings.py $(IHP_FLOW_CONFIG) $1)
@@ -103,6 +145,9 @@ function:
 function-bench:
 	signoff run $(IHP_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(FUNCTION_RUN)
 
+function-design:
+	signoff run $(IHP_SIGNOFF) --only lock,design -j $(THREADS) --out $(BUILD)/signoff/$(FUNCTION_RUN)
+
 # SYNTHESIS
 IHP_SYNTH := $(IHP_DIR)/synth
 IHP_NETLIST := $(IHP_SYNTH)/incheon_qtr.v
@@ -111,16 +156,16 @@ synth: $(IHP_NETLIST)
 
 $(IHP_SYNTH)/inputs.sha256: FORCE
 	@test -n "$(IHP_RTL)" || { echo "no IHP sources"; exit 1; }
-	@$(STAMP) $@ "$(IHP_DONT_USE)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))" $(IHP_RTL) constraints/ihp/func.sdc tools/synth.tcl $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS)
+	@$(STAMP) $@ "$(IHP_DONT_USE)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))" $(IHP_RTL) $(IHP_CONSTRAINTS)/func.sdc tools/synth.tcl $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS)
 
 $(IHP_NETLIST): $(IHP_SYNTH)/inputs.sha256
 	rm -rf $(IHP_SYNTH)/stages
-	$(call synthesize,incheon_qtr,incheon_qtr,$(IHP_SYNTH),constraints/ihp/func.sdc,$(IHP_SYNTH_LIBS),$(IHP_SYNTH_TECH_LEF),$(IHP_SYNTH_LEFS),$(IHP_RTL),$(IHP_DONT_USE))
+	$(call synthesize,incheon_qtr,incheon_qtr,$(IHP_SYNTH),$(IHP_CONSTRAINTS)/func.sdc,$(IHP_SYNTH_LIBS),$(IHP_SYNTH_TECH_LEF),$(IHP_SYNTH_LEFS),$(IHP_RTL),$(IHP_DONT_USE))
 
 SKY130_SYNTH := $(SKY130_DIR)/synth
 SKY130_NETLIST := $(SKY130_SYNTH)/$(SKY130_NAME).v
 # The reference takes its defines from its own design description, which the sign-off's bench on its netlist reads too
-SKY130_DEFINES := $(shell python3 scripts/design_files.py --defines $(SKY130_DESIGN))
+SKY130_DEFINES := $(if $(SKY130_NAME),$(shell python3 scripts/design_files.py --defines $(SKY130_DESIGN)))
 $(SKY130_SYNTH)/inputs.sha256 $(SKY130_NETLIST): SYNTH_DEFINES := $(SKY130_DEFINES)
 synth-sky130: $(SKY130_NETLIST)
 	@grep -E "cells$$" $(SKY130_SYNTH)/cells.rpt
@@ -160,13 +205,13 @@ place: $(IHP_PICTURE)
 	@cat $(IHP_PLACE)/summary.txt
 
 $(IHP_PLACE)/inputs.sha256: FORCE $(IHP_NETLIST)
-	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(IHP_PLACE_FILES) constraints/ihp/func.sdc
+	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(IHP_PLACE_FILES) $(IHP_CONSTRAINTS)/func.sdc
 
 $(IHP_DEF): $(IHP_PLACE)/inputs.sha256
 	rm -rf $(IHP_FLOW) $(IHP_DEF)
 	mkdir -p $(IHP_RESULTS) $(IHP_PLACE)
 	cp $(IHP_NETLIST) $(IHP_RESULTS)/1_2_yosys.v
-	cp constraints/ihp/func.sdc $(IHP_RESULTS)/1_2_yosys.sdc
+	cp $(IHP_CONSTRAINTS)/func.sdc $(IHP_RESULTS)/1_2_yosys.sdc
 	$(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) NUM_CORES=$(THREADS) -o $(abspath $(IHP_RESULTS))/1_2_yosys.v \
 	  -o $(abspath $(IHP_RESULTS))/1_2_yosys.sdc place > $(IHP_PLACE)/flow.log 2>&1 \
 	  || { grep -E "Error|FLOW CHECK" $(IHP_PLACE)/flow.log | tail -40; exit 1; }
@@ -191,7 +236,7 @@ cts: $(IHP_CTS_DB)
 	@cat $(IHP_CTS)/summary.txt
 
 $(IHP_CTS)/inputs.sha256: FORCE $(IHP_DEF)
-	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_RESULTS)/3_place.odb $(IHP_CTS_FILES) constraints/ihp/func.sdc
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_RESULTS)/3_place.odb $(IHP_CTS_FILES) $(IHP_CONSTRAINTS)/func.sdc
 
 $(IHP_CTS_DB): $(IHP_CTS)/inputs.sha256
 	rm -f $@
@@ -237,7 +282,7 @@ eco: $(IHP_ECO_DB)
 	@cat $(IHP_ECO)/summary.txt
 
 $(IHP_ECO)/inputs.sha256: FORCE $(IHP_ROUTE_DB)
-	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ROUTE_DB) $(IHP_ECO_FILES) constraints/ihp/func.sdc
+	@$(STAMP) $@ "$(STAGE_SETTINGS)" $(IHP_ROUTE_DB) $(IHP_ECO_FILES) $(IHP_CONSTRAINTS)/func.sdc
 
 $(IHP_ECO_DB): $(IHP_ECO)/inputs.sha256
 	rm -f $@ $(IHP_ECO)/summary.txt
@@ -285,7 +330,7 @@ IHP_METAL_ECO_DEF := $(IHP_METAL_ECO)/incheon_qtr.def
 METAL_ECO_CAPACITANCE := slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88
 METAL_ECO_SESSION = METAL_ECO_CAPACITANCE="$(METAL_ECO_CAPACITANCE)" \
   METAL_ECO_LIBS_slow_1p08V_125C="$(call view_libs,slow_1p08V_125C)" METAL_ECO_LIBS_fast_1p32V_m40C="$(call view_libs,fast_1p32V_m40C)" \
-  METAL_ECO_RULES=$(IHP_PLATFORM)/rcx_patterns.rules METAL_ECO_SDC=constraints/ihp/func.sdc METAL_ECO_BASE=$(IHP_FINAL_DB) \
+  METAL_ECO_RULES=$(IHP_PLATFORM)/rcx_patterns.rules METAL_ECO_SDC=$(IHP_CONSTRAINTS)/func.sdc METAL_ECO_BASE=$(IHP_FINAL_DB) \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)
 
 # The demonstration list's rule asks for this much setup slack at the driver of the net that gets the buffer
@@ -381,15 +426,16 @@ VIEW_UNMODELLED := core_rst_n apb_presetn
 views:
 	$(MAKE) --no-print-directory LEVEL=release views-level
 	$(MAKE) --no-print-directory LEVEL=four_lane views-level
+	$(MAKE) --no-print-directory LEVEL=four_lane_130 views-level
 
-views-level: $(IHP_VIEWS)/checked views-sky130
+views-level: $(IHP_VIEWS)/checked $(if $(SKY130_NAME),views-sky130)
 	@cat $<
 
 .SECONDARY: $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/incheon_qtr_$(case).lib $(IHP_VIEWS)/incheon_qtr_$(case).sdc $(IHP_VIEWS)/reference/$(case).tsv)
 
 $(IHP_VIEWS)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
 	@mkdir -p $(IHP_VIEWS)
-	@$(STAMP) $@ "$(VIEW_CASES)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) constraints/ihp/func.sdc constraints/ihp/shift.sdc \
+	@$(STAMP) $@ "$(VIEW_CASES)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) $(IHP_CONSTRAINTS)/func.sdc $(IHP_CONSTRAINTS)/shift.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF_RUN)/parasitics/$(corner).spef)
 
 $(IHP_VIEWS)/incheon_qtr.lef: $(IHP_VIEWS)/inputs.sha256
@@ -402,17 +448,17 @@ $(IHP_VIEWS)/extracted: $(IHP_VIEWS)/inputs.sha256
 
 $(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/extracted
 	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
-	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=constraints/ihp/$(call view_mode,$*).sdc \
+	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/timing_model.tcl > $(IHP_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/$*.log; exit 1; }
 
 # Constraints that stand alone: every value resolved in a session that reads the project's SDC as sign-off does
 $(IHP_VIEWS)/incheon_qtr_%.sdc: $(IHP_VIEWS)/extracted flow/ihp/constraints.py
 	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_NAME=incheon_qtr_$* VIEWS_CORNER=$(call view_corner,$*) \
-	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=constraints/ihp/$(call view_mode,$*).sdc \
+	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/constraints.tcl > $(IHP_VIEWS)/$*.constraints.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/$*.constraints.log; exit 1; }
-	python3 flow/ihp/constraints.py --source constraints/ihp/$(call view_mode,$*).sdc --written $(IHP_VIEWS)/incheon_qtr_$*.written.sdc \
+	python3 flow/ihp/constraints.py --source $(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc --written $(IHP_VIEWS)/incheon_qtr_$*.written.sdc \
 	  --arrivals $(IHP_VIEWS)/incheon_qtr_$*.arrivals --references $(IHP_VIEWS)/incheon_qtr_$*.references \
 	  --corner $(call view_corner,$*) --out $@
 
@@ -427,7 +473,7 @@ $(IHP_VIEWS)/reference/%.tsv: $(IHP_VIEWS)/inputs.sha256 checks/port_slacks.tcl
 	mkdir -p $(dir $@)
 	test -s $(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef || { echo "no sign-off parasitics in $(VIEWS_SIGNOFF_RUN)"; exit 1; }
 	PORTS_DB=$(IHP_FINAL_DB) PORTS_SPEF=$(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef \
-	  PORTS_SDC=constraints/ihp/$(call view_mode,$*).sdc PORTS_LIBS="$(call view_libs,$(call view_corner,$*))" PORTS_OUT=$@.part \
+	  PORTS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc PORTS_LIBS="$(call view_libs,$(call view_corner,$*))" PORTS_OUT=$@.part \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit checks/port_slacks.tcl > $(IHP_VIEWS)/reference/$*.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/reference/$*.log; exit 1; }
 	mv $@.part $@
@@ -491,10 +537,10 @@ signoff-reference: $(SKY130_NETLIST)
 
 # One level's IHP layout and its sky130 reference from the committed files, then the checks of the targets that the
 # sign-off command does not measure. Every step runs, and any failure fails the target.
-signoff-level: $(IHP_FINAL)/incheon_qtr.png $(SKY130_NETLIST)
+signoff-level: $(IHP_FINAL)/incheon_qtr.png $(if $(SKY130_NAME),$(SKY130_NETLIST))
 	status=0; \
 	signoff run $(IHP_SIGNOFF) -j $(THREADS) || status=1; \
-	signoff run $(SKY130_SIGNOFF) -j $(THREADS) || status=1; \
+	$(if $(SKY130_NAME),signoff run $(SKY130_SIGNOFF) -j $(THREADS) || status=1;) \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
@@ -504,7 +550,35 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=release signoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=four_lane signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=four_lane_130 signoff-level || status=1; \
 	exit $$status
+
+# FOOTPRINT
+# The speed grade takes release 1.1's place on the chip, so its abstract must equal the derivative's in size, pins
+# and obstructions. Both are written from the same stage's database by the view script. The placed comparison runs in
+# CI with a pin moved by one grid step as its bad input, and the final one runs with the grade's own checks.
+FOOTPRINT_REFERENCE := $(BUILD)/ihp_four_lane
+FOOTPRINT_STAGE_DB = $1/flow/results/ihp-sg13g2/incheon_qtr/base/$2.odb
+write_abstract = mkdir -p $2 && VIEWS_DB=$1 VIEWS_OUT=$2 $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
+  > $2/abstract.log 2>&1 || { tail -20 $2/abstract.log; exit 1; }
+compare_footprint = $(call write_abstract,$(call FOOTPRINT_STAGE_DB,$(FOOTPRINT_REFERENCE),$1),$(IHP_DIR)/footprint/$1/reference) && \
+  $(call write_abstract,$(call FOOTPRINT_STAGE_DB,$(IHP_DIR),$1),$(IHP_DIR)/footprint/$1/grade) && \
+  python3 checks/footprint.py --reference $(IHP_DIR)/footprint/$1/reference/incheon_qtr.lef \
+    --candidate $(IHP_DIR)/footprint/$1/grade/incheon_qtr.lef --label "$1, against the derivative"
+
+check-footprint: $(IHP_DEF)
+	$(MAKE) --no-print-directory LEVEL=four_lane place
+	$(call compare_footprint,3_place)
+	python3 tests/cases/footprint_cases.py $(IHP_DIR)/footprint/cases $(IHP_DIR)/footprint/3_place/grade/incheon_qtr.lef
+	if python3 checks/footprint.py --reference $(IHP_DIR)/footprint/3_place/reference/incheon_qtr.lef \
+	  --candidate $(IHP_DIR)/footprint/cases/moved_pin.lef > $(IHP_DIR)/footprint/cases/moved_pin.log 2>&1; then \
+	  echo "footprint: passed a pin moved by one grid step"; exit 1; fi
+	grep -q "1 shapes only in the reference" $(IHP_DIR)/footprint/cases/moved_pin.log
+	@echo "footprint: failed on a pin moved by one grid step, as it should"
+
+check-footprint-final: $(IHP_FINAL_DEF)
+	$(MAKE) --no-print-directory LEVEL=four_lane final
+	$(call compare_footprint,6_final)
 
 # EQUIVALENCE
 IHP_EQUIVALENCE := $(IHP_DIR)/equivalence
@@ -518,8 +592,8 @@ $(IHP_EQUIVALENCE)/passed: $(IHP_EQUIVALENCE)/inputs.sha256
 	touch $@
 
 # EARLY SIGN-OFF
-early: $(IHP_DEF) $(SKY130_NETLIST)
+early: $(IHP_DEF) $(if $(SKY130_NAME),$(SKY130_NETLIST))
 	status=0; \
 	signoff run $(IHP_SIGNOFF) -j $(THREADS) --early $(IHP_DEF) --out $(BUILD)/signoff/$(IHP_NAME).early || status=1; \
-	signoff run $(SKY130_SIGNOFF) -j $(THREADS) --early $(SKY130_NETLIST) --out $(BUILD)/signoff/$(SKY130_NAME).early || status=1; \
+	$(if $(SKY130_NAME),signoff run $(SKY130_SIGNOFF) -j $(THREADS) --early $(SKY130_NETLIST) --out $(BUILD)/signoff/$(SKY130_NAME).early || status=1;) \
 	exit $$status

@@ -1,0 +1,92 @@
+{
+  "top": "incheon_qtr",
+  "files": [
+    "rtl/ihp/qtr_sync.sv",
+    "rtl/ihp/qtr_reset_sync.sv",
+    "rtl/ihp/qtr_clock_gate.sv",
+    "rtl/ihp/qtr_code_ram.sv",
+    "rtl/ihp/qtr_history_ram.sv",
+    "rtl/qtr_frontend.sv",
+    "rtl/qtr_carrier_nco.sv",
+    "rtl/qtr_code_nco.sv",
+    "rtl/qtr_lane.sv",
+    "rtl/qtr_envelope.sv",
+    "rtl/qtr_divider.sv",
+    "rtl/qtr_loop.sv",
+    "rtl/qtr_normalizer.sv",
+    "rtl/qtr_apb_bridge.sv",
+    "rtl/qtr_regfile.sv",
+    "rtl/incheon_qtr.sv"
+  ],
+  "inc": [],
+  "defines": {
+    "QTR_NUM_LANES": 4
+  },
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qtr_tb",
+    "files": [
+      "model/qtr_model.sv",
+      "tb/qtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=apb",
+      "+test=backpressure",
+      "+test=disable",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=extremes"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/qtr_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ihp_four_lane_130/config.mk",
+    "sdc": [
+      "constraints/ihp_four_lane_130/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

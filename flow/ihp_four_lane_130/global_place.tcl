@@ -1,0 +1,98 @@
+# The released hooks first: capture registers, clock gates, scan chains, the reset and scan-enable buffer trees, the
+# spares and the end of the lane regions
+source [file join [file dirname [info script]] .. ihp global_place.tcl]
+
+# CORE RESET ROOT
+# The released tree leaves the root net, from the synchronizer's bypass multiplexer at the west edge to the tree's top
+# buffers, to repair, which made it a chain of 15 slew buffers (2.6 ns) over 1.3 mm and left the shift-mode reset
+# paths 0.13 ns short of the grade's 7.6 ns bound. Here the root becomes a planned chain of strong repeaters along the
+# route from the multiplexer to the top buffers' centre, one for every QTR_RESET_REPEATER_PITCH um or part of it, the
+# last at that centre, and the chain is kept from repair like the tree below it.
+proc reset_root_chain {mux_name pitch_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} { error "reset root: no instance $mux_name" }
+  set root [[$mux findITerm X] getNet]
+  set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {![llength $loads]} { error "reset root: [$root getName] has no loads" }
+  foreach iterm $loads {
+    if {![[$iterm getInst] isDoNotTouch]} { error "reset root: load [[$iterm getInst] getName] is not a kept tree buffer" }
+  }
+  set box [$mux getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs [lmap iterm $loads { set b [[$iterm getInst] getBBox]; expr {([$b xMin] + [$b xMax]) / 2} }]
+  set ys [lmap iterm $loads { set b [[$iterm getInst] getBBox]; expr {([$b yMin] + [$b yMax]) / 2} }]
+  set x1 [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y1 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($pitch_um * $dbu))))}]
+  # The repeaters follow the route that the wire takes, along x first and then along y
+  set net $root
+  set kept {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0)))}]
+    }
+    set repeater [odb::dbInst_create $block $master core_reset_root_$index]
+    set next [odb::dbNet_create $block core_reset_root_net_$index]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $next
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend kept $repeater $net
+    set net $next
+  }
+  # A kept buffer refuses a new connection, so each top buffer is released for the move and kept again
+  foreach iterm $loads {
+    set top [$iterm getInst]
+    $top setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $top setDoNotTouch 1
+  }
+  foreach object [concat $kept $net] { $object setDoNotTouch 1 }
+  puts [format "Reset root: %d x %s over %.0f um from %s to the centre of %d top buffers" $count $master_name \
+    [expr {$length / double($dbu)}] $mux_name [llength $loads]]
+}
+
+reset_root_chain u_core_reset.u_bypass_reset $::env(QTR_RESET_REPEATER_PITCH) $::env(QTR_RESET_REPEATER)
+
+# SCAN MODE PORT
+# The port buffering leaves scan_mode, which case analysis holds constant, without a buffer, and its port net is kept
+# from repair after placement. Its loads lie at the west edge and in every lane, so the net read 3.6 ns of slew against
+# the 1.0 ns limit. A buffer at the port takes the loads, and repair then buffers the net behind it.
+proc port_buffer {port_name master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { set iterm }]
+  foreach iterm $loads {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { error "port buffer: $port_name has a buffer already" }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port_name}_port_buffer]
+  set inner [odb::dbNet_create $block ${port_name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Port buffer: $port_name drives [llength $loads] loads through $master_name"
+}
+
+port_buffer scan_mode sg13g2_buf_4
+global_connect
