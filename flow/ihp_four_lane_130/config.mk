@@ -18,3 +18,7 @@ export QTR_CROSS_WIDTH = 478
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ihp_four_lane_130/global_place.tcl
 export QTR_RESET_REPEATER = sg13g2_buf_16
 export QTR_RESET_REPEATER_PITCH = 330
+
+# ECO
+# The ECO's extraction takes sign-off's resistance for each cut layer, in ohms, in place of the technology LEF's
+export QTR_ECO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2

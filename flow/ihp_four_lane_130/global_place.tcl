@@ -65,34 +65,46 @@ proc reset_root_chain {mux_name pitch_um master_name} {
 
 reset_root_chain u_core_reset.u_bypass_reset $::env(QTR_RESET_REPEATER_PITCH) $::env(QTR_RESET_REPEATER)
 
-# SCAN MODE PORT
-# The port buffering leaves scan_mode, which case analysis holds constant, without a buffer, and its port net is kept
-# from repair after placement. Its loads lie at the west edge and in every lane, so the net read 3.6 ns of slew against
-# the 1.0 ns limit. A buffer at the port takes the loads, and repair then buffers the net behind it.
-proc port_buffer {port_name master_name} {
+# SCAN MODE AND SCAN ENABLE PORTS
+# Both nets are held constant in functional mode and reach across the die. The port buffering leaves scan_mode
+# without a buffer, and repair then sized its own buffer down, which left 1.2 ns of slew at the sign-off's slow corner
+# against the 1.0 ns limit, and the scan enable's port buffer left 1.06 ns at its tree's top buffers. Each port gets a
+# strong buffer, kept from repair with the net that it drives.
+proc kept_port_buffer {port_name master_name} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
-  set loads [lmap iterm [$net getITerms] { set iterm }]
-  foreach iterm $loads {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { error "port buffer: $port_name has a buffer already" }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    $buffer swapMaster $master
+  } else {
+    set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer]
+    set inner [odb::dbNet_create $block ${port_name}_buffered]
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $load setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port_name}_port_buffer]
-  set inner [odb::dbNet_create $block ${port_name}_buffered]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Port buffer: $port_name drives [llength $loads] loads through $master_name"
+  set inner [[$buffer findITerm X] getNet]
+  $buffer setDoNotTouch 1
+  $inner setDoNotTouch 1
+  puts "Port buffer: $port_name drives [expr {[llength [$inner getITerms]] - 1}] loads through a kept [$buffer getName] ($master_name)"
 }
 
-port_buffer scan_mode sg13g2_buf_4
+kept_port_buffer scan_mode sg13g2_buf_16
+kept_port_buffer scan_en sg13g2_buf_16
 global_connect
