@@ -419,7 +419,7 @@ IHP_VIEW_FILES := $(IHP_VIEWS)/incheon_qtr.lef $(IHP_VIEWS)/incheon_qtr.v $(IHP_
 # The top-level read compares each port with the sign-off run's timing of the same layout, within 2% of the core
 # period. The resets are left out, because their bound ignores clock latency, which a Liberty arc cannot express.
 VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(IHP_NAME)
-VIEW_BOUND := 0.17
+VIEW_BOUND := $(if $(filter four_lane_130,$(LEVEL)),0.154,0.17)
 VIEW_EARLY_SCALE := 0.904762
 VIEW_UNMODELLED := core_rst_n apb_presetn
 

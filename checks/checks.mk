@@ -18,18 +18,23 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(CHECK_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CHECK_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-CHECK_MODES := --mode func=constraints/ihp/func.sdc --mode shift=constraints/ihp/shift.sdc
+CHECK_MODES := --mode func=$(IHP_CONSTRAINTS)/func.sdc --mode shift=$(IHP_CONSTRAINTS)/shift.sdc
 
-.PHONY: checks check-utilization check-clock-tree check-clock-tree-placed power-runs check-idle-power check-grid-current \
+.PHONY: checks check-utilization check-clock-tree check-clock-tree-placed check-clock-slew power-runs check-idle-power check-grid-current \
   check-topmetal2 check-reset-x check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency \
   check-scan check-selftest check-selftest-reset-valid check-selftest-loop-latency
 
+# The speed grade also holds its clock-path slew, its SRAM clocks ahead of their capture registers and its final
+# footprint to the derivative's
+GRADE_CHECKS := $(if $(filter four_lane_130,$(LEVEL)),check-clock-slew check-footprint-final)
+CLOCK_TREE_OPTIONS := $(if $(filter four_lane_130,$(LEVEL)),--ram-before-capture)
 checks: check-utilization check-clock-tree check-idle-power check-grid-current check-topmetal2 check-reset-x \
-  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency check-scan
+  check-reset-x-netlist check-reset-valid check-reset-valid-netlist check-loop-latency check-scan $(GRADE_CHECKS)
 
 # UTILIZATION
 UTILIZATION_TARGET ?= 52
-UTILIZATION_TOLERANCE ?= 2
+# The speed grade may add the cells that its timing needs, up to 55%
+UTILIZATION_TOLERANCE ?= $(if $(filter four_lane_130,$(LEVEL)),3,2)
 check-utilization:
 	mkdir -p $(CHECKS_DIR)
 	status=0; UTILIZATION_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=$(CHECK_DEF) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
@@ -40,10 +45,17 @@ check-utilization:
 # The routed layout with the sign-off run's parasitics; the placed one, before routing, with estimates
 check-clock-tree:
 	python3 checks/clock_tree.py --def $(CHECK_DEF) --spef $(SIGNOFF_RUN)/parasitics $(CHECK_MODES) --ram-pins $(CLOCK_RAM_PINS) \
-	  --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree
+	  $(CLOCK_TREE_OPTIONS) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree
 
 check-clock-tree-placed:
 	python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --ram-pins $(CLOCK_RAM_PINS) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_tree_placed
+
+# CLOCK-PATH SLEW
+# Every pin of the clock network on the routed layout, with the sign-off run's parasitics, in every mode and corner
+CLOCK_SLEW_LIMIT ?= 0.5
+check-clock-slew:
+	python3 checks/clock_slew.py --def $(CHECK_DEF) --spef $(SIGNOFF_RUN)/parasitics $(CHECK_MODES) --limit $(CLOCK_SLEW_LIMIT) \
+	  --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_slew
 
 # IDLE POWER
 # The sign-off command's power check, once for each bench run, on the same layout
@@ -150,6 +162,8 @@ check-selftest: $(CHECK_PLACED_DEF)
 	  UTILIZATION_TARGET=38 openroad -no_init -no_splash -exit checks/utilization.tcl,utilization_sparse_target)
 	@$(call expect_fail,python3 checks/clock_tree.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --corner slow_1p08V_125C \
 	  --out $(SELFTEST)/clock_tree,clock_tree_untreed,core_clk func slow_1p08V_125C: insertion)
+	@$(call expect_fail,python3 checks/clock_slew.py --def $(CHECK_PLACED_DEF) $(CHECK_MODES) --corner slow_1p08V_125C \
+	  --limit $(CLOCK_SLEW_LIMIT) --threads $(CHECK_THREADS) --out $(SELFTEST)/clock_slew,clock_slew_untreed,clock slew: FAIL func slow_1p08V_125C: [0-9]* pins over)
 	@$(call expect_fail,python3 checks/idle_power.py tests/cases/power/idle_high.json tests/cases/power/workload.json,idle_power_high,idle power: FAIL)
 	@$(call expect_pass,python3 checks/idle_power.py tests/cases/power/idle_low.json tests/cases/power/workload.json,idle_power_low)
 	@$(call expect_fail,python3 checks/grid_current.py --def tests/cases/grid/strap.def --ir tests/cases/grid/over \

@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--skew", type=float, default=0.6, help="ns")
     parser.add_argument("--clock", action="append", help="clocks that must have sinks (default core_clk, apb_pclk)")
     parser.add_argument("--ram-pins", type=int, default=9, help="SRAM clock pins on the first clock")
+    parser.add_argument("--ram-before-capture", action="store_true",
+                        help="fail where an SRAM clock pin is later than the earliest register that its read data reaches")
     parser.add_argument("--out", default="build/checks/clock_tree")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
@@ -87,6 +89,8 @@ def main():
 
     faults = []
     reads = []
+    stages = []
+    rams = []
     print(f"{'clock':10} {'mode':6} {'corner':16} {'sinks':>6} {'SRAM':>4} {'insertion':>10} {'skew':>7} {'flops':>7}  latest sink / earliest sink")
     for (mode, corner), job in jobs.items():
         result = job.result()
@@ -96,11 +100,35 @@ def main():
         arrivals = {}
         for line in result:
             fields = line.split("\t")
-            if len(fields) != 5 or fields[0] not in ("sink", "read"):
+            if len(fields) != 5 or fields[0] not in ("sink", "read", "gate", "ram"):
                 faults.append(f"{mode} {corner}: unread line '{line}'")
                 continue
             if fields[0] == "read":
                 reads.append(f"{mode:6} {corner:16} {fields[4]:>8}  {fields[1]}")
+                continue
+            if fields[0] == "gate":
+                _, gate, trunk, below, _ = fields
+                try:
+                    earliest, latest, count = below.split()
+                    trunk, earliest, latest = float(trunk), float(earliest), float(latest)
+                except ValueError:
+                    faults.append(f"{mode} {corner}: clock gate {gate} has no arrival or no sink below it")
+                    continue
+                stages.append(f"{mode:6} {corner:16} {trunk:7.3f} {latest - trunk:8.3f} {latest - earliest:7.3f} {count:>6}  {gate}")
+                continue
+            if fields[0] == "ram":
+                _, pin, ram_arrival, capture, count = fields
+                if count == "0":
+                    rams.append(f"{mode:6} {corner:16} {float(ram_arrival):7.3f} {'-':>8} {'-':>7} {count:>6}  {pin} (its read data reaches no register)")
+                    continue
+                try:
+                    ram_arrival, capture = float(ram_arrival), float(capture)
+                except ValueError:
+                    faults.append(f"{mode} {corner}: {pin} has no arrival or no capture register ({ram_arrival}, {capture})")
+                    continue
+                rams.append(f"{mode:6} {corner:16} {ram_arrival:7.3f} {capture:8.3f} {capture - ram_arrival:7.3f} {count:>6}  {pin}")
+                if args.ram_before_capture and ram_arrival > capture:
+                    faults.append(f"{mode} {corner}: {pin} arrives {ram_arrival - capture:.3f} ns after its earliest capture register")
                 continue
             _, pin, macro, clock, arrival = fields
             if clock == "-":
@@ -128,6 +156,13 @@ def main():
                 faults.append(f"{clock} {mode} {corner}: insertion {insertion:.3f} ns is over {args.insertion} ns")
             if skew > args.skew:
                 faults.append(f"{clock} {mode} {corner}: skew {skew:.3f} ns is over {args.skew} ns")
+
+    print(f"\nTrunk to each clock gate and the subtree below it (ns)\n{'mode':6} {'corner':16} {'trunk':>7} {'subtree':>8} {'skew':>7} {'sinks':>6}  gate")
+    for stage in stages:
+        print(stage)
+    print(f"\nSRAM clock pins against their earliest capture register (ns)\n{'mode':6} {'corner':16} {'SRAM':>7} {'capture':>8} {'ahead':>7} {'regs':>6}  pin")
+    for ram in rams:
+        print(ram)
 
     # Sign-off judges these paths; the report shows the margin of each RAM
     print(f"\nSRAM read paths, worst setup slack (ns)\n{'mode':6} {'corner':16} {'slack':>8}  SRAM")

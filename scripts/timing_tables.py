@@ -44,6 +44,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("run")
 parser.add_argument("--worst", type=int)
 parser.add_argument("--ram-reads")
+parser.add_argument("--ram-holds", action="store_true", help="worst hold slack at each SRAM's input pins, every corner")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 args = parser.parse_args()
 
@@ -68,3 +69,18 @@ if args.ram_reads:
     print("SRAM read paths, func, slow corner")
     for macro, values in sorted(by_macro.items()):
         print(f"{macro}  {len(values)} paths  {min(values):+.3f} to {max(values):+.3f} ns")
+
+if args.ram_holds:
+    for mode in args.modes:
+        for corner in (SLOW, "typ_1p20V_25C", FAST):
+            holds = [row for row in slacks(args.run, mode, corner, "min", "hold") if re.search(r"u_macro/[AB]_[A-Z_]+(\[\d+\])?$", row[1])]
+            if not holds:
+                raise SystemExit(f"timing_tables: no hold check at an SRAM input in {mode} {corner}")
+            worst = {}
+            for slack, end, start in holds:
+                macro, pin = end.rsplit("/", 1)
+                worst.setdefault(macro, []).append((slack, pin))
+            print(f"SRAM input hold, {mode}, {corner}: {len(holds)} pins, worst {min(holds)[0]:+.3f} ns at ``{min(holds)[1]}``")
+            for macro, values in sorted(worst.items()):
+                slack, pin = min(values)
+                print(f"  {macro}  {len(values)} pins  worst {slack:+.3f} ns at {pin}")
