@@ -95,21 +95,26 @@ SKY130_RTL ?= $(shell python3 scripts/design_files.py $(SKY130_DESIGN))
 SYNTH_DEFINES := $(shell python3 scripts/design_files.py --defines $(IHP_DESIGN))
 RTL_DEFINE_FLAGS := $(foreach define,$(SYNTH_DEFINES),-D$(define))
 
-.PHONY: all ci ci-release ci-four-lane ci-four-lane-130 grade-constraints check-constraints function function-bench function-design synth synth-sky130 place check-floorplan equivalence early cts \
+.PHONY: all ci ci-lanes ci-release ci-four-lane ci-four-lane-130 grade-constraints check-constraints function function-bench function-design synth synth-sky130 place check-floorplan equivalence early cts \
   grt route eco final views views-level views-sky130 signoff-run signoff-reference signoff signoff-level metal-eco \
   metal-eco-list signoff-metal-eco signoff-metal-eco-whole check-footprint check-footprint-final FORCE
 all: ci
 
-# Release 1.0 in full; the derivative's lock, design, bench, synthesis, placement, floorplan check and early sign-off
-ci: ci-release ci-four-lane ci-four-lane-130
+# Release 1.0 in full, side by side with the derivative's lock, design, bench, synthesis, placement, floorplan check
+# and early sign-off followed by the speed grade's, at 7 threads each; each level's own steps run one at a time
+ci:
+	$(MAKE) --no-print-directory -j2 THREADS=7 ci-release ci-lanes
+ci-lanes:
+	$(MAKE) --no-print-directory -j1 ci-four-lane
+	$(MAKE) --no-print-directory -j1 ci-four-lane-130
 ci-release:
-	$(MAKE) --no-print-directory LEVEL=release function synth synth-sky130 place check-floorplan equivalence early \
+	$(MAKE) --no-print-directory -j1 LEVEL=release function synth synth-sky130 place check-floorplan equivalence early \
 	  check-reset-x check-reset-valid check-loop-latency
 ci-four-lane:
-	$(MAKE) --no-print-directory LEVEL=four_lane function-bench synth synth-sky130 place check-floorplan early
+	$(MAKE) --no-print-directory -j1 LEVEL=four_lane function-bench synth synth-sky130 place check-floorplan early
 # The speed grade's derived constraints, lock and design, synthesis, placement, footprint and early sign-off
 ci-four-lane-130:
-	$(MAKE) --no-print-directory LEVEL=four_lane_130 check-constraints function-design synth place check-footprint early
+	$(MAKE) --no-print-directory -j1 LEVEL=four_lane_130 check-constraints function-design synth place check-footprint early
 
 # CONSTRAINTS OF THE SPEED GRADE
 # Written from the released constraints of each mode, so that the two cannot drift apart: the committed copies must

@@ -393,6 +393,45 @@ Scan
 
 Eight chains as in the release: chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 the ``apb_pclk`` flops. With 10,553 scan flops the core chains hold 1,495 each and chain 7 holds 88. The placed-design check takes its targets from the netlist's own flop count, since it requires the core chains within one flop of each other and every scan flop on a chain.
 
+Speed grade at 130 MHz
+----------------------
+
+The speed grade is the four-lane derivative closed at a 7.692 ns core period for front ends that deliver samples at 130 MHz. It is the frozen RTL, bench and model with ``NUM_LANES`` at 4, signed off as the level ``incheon_qtr_four_lane_130`` and built with ``LEVEL=four_lane_130`` in build folders of its own. It has no sky130 reference, since the reference stays the first-source part at 80 MHz. The ports, resets, modes, ``apb_pclk`` and the port budgets are release 1.1's.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's SDC files are not a second copy. ``scripts/grade_constraints.py`` writes each mode's file from the released one and changes only these lines:
+
+===========================================  ========  ===========
+Constraint                                   Released  Speed grade
+===========================================  ========  ===========
+``core_clk`` period, functional mode         8.51 ns   7.692 ns
+crossing and reset-input bounds, both modes  8.5 ns    7.6 ns
+``set_max_transition`` on the design         none      1.0 ns
+``set_max_transition -clock_path``           none      0.5 ns
+===========================================  ========  ===========
+
+The script stops if the released file holds a different period or bound, or a transition limit already, so a changed released file is never half converted. ``make grade-constraints`` writes the committed copies, and ``make check-constraints`` (in CI) writes them again into the build folder and compares. A change to the released constraints therefore fails CI until the grade's copies are written again. The 7.6 ns bound keeps every crossing and asynchronous reset path under one core cycle in both modes, scan shift included.
+
+Footprint
+~~~~~~~~~
+
+The grade takes release 1.1's place on the chip. Its configuration includes the derivative's, so the outline (2,535 x 1,690 um), the pins, the macro places and orientations and the grid are the same settings, and the floorplan check holds them. ``make check-footprint`` writes the abstract of both levels' placed databases with the view script and compares size, pins (names, direction, use, layers, shapes) and obstructions, and it must fail on a copy with one pin moved by one grid step. It runs in CI, and ``check-footprint-final`` compares the final abstracts among the grade's own checks.
+
+Floorplan and trees
+~~~~~~~~~~~~~~~~~~~
+
+- The cross between the lane regions is the 478 um that the density rule gives for four lanes (``QTR_CROSS_WIDTH = 478``). In the derivative's clock trial it cost 0.060 ns of skew against the 250 um cross (0.403 against 0.343 ns, within the 0.6 ns limit), and the derivative's ECO stage kept 0.38 ns more setup slack with it and 6 tracks of global routing overflow against 35. Each lane's mixer stays with its accumulators in its own region.
+- The core reset root, from the synchronizer's bypass multiplexer at the west edge to the tree's top buffers, is a kept chain of four ``sg13g2_buf_16`` about 290 um apart (one for each 330 um or part of it over the 1,145 um route), built after global placement and kept from repair with the tree below it. The derivative's repair had made the same stretch a chain of 15 slew buffers (2.6 ns), which left its shift-mode reset paths 0.13 ns short of the 7.6 ns bound.
+- ``scan_mode`` and ``scan_en`` are held constant in functional mode and reach across the die. Each port drives a kept ``sg13g2_buf_16``, since repair had sized the scan mode buffer down and both nets read up to 1.23 ns of slew at the slow corner against the 1.0 ns limit.
+- Utilization is reported against 52% and may rise by the cells that timing needs, to at most 55%.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage is the release's, with one change for the grade only: before extraction it gives the cut layers sign-off's resistance (``QTR_ECO_CUT_RESISTANCE``: Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm), where the technology LEF holds about a tenth of it. Its slew and setup figures then follow sign-off's more closely. The released levels keep their ECO stage as it was signed off.
+
 RTL freeze
 ----------
 
