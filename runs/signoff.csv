@@ -41,6 +41,27 @@ incheon_qtr_four_lane,setup_slack_ns,0.489167
 incheon_qtr_four_lane,synth_cells,67539
 incheon_qtr_four_lane,timed_endpoints,63761
 incheon_qtr_four_lane,wire_length_um,6.98179e+06
+incheon_qtr_four_lane_130,bench_angle_latency_cycles,24
+incheon_qtr_four_lane_130,bench_coincident_loop_latency_cycles,56
+incheon_qtr_four_lane_130,bench_idle_end_ns,38674
+incheon_qtr_four_lane_130,bench_idle_start_ns,12014
+incheon_qtr_four_lane_130,bench_loop_latency_cycles,23
+incheon_qtr_four_lane_130,bench_samples_per_cycle,1
+incheon_qtr_four_lane_130,bench_workload_end_ns,82394
+incheon_qtr_four_lane_130,bench_workload_start_ns,4354
+incheon_qtr_four_lane_130,cell_area_um2,1.38352e+06
+incheon_qtr_four_lane_130,core_area_um2,4.15625e+06
+incheon_qtr_four_lane_130,die_area_um2,4.28415e+06
+incheon_qtr_four_lane_130,excepted_endpoints,21314
+incheon_qtr_four_lane_130,exceptions,16
+incheon_qtr_four_lane_130,hold_slack_ns,0.053926
+incheon_qtr_four_lane_130,max_delays_ns,7.6
+incheon_qtr_four_lane_130,period_ns,7.692
+incheon_qtr_four_lane_130,power_mw,108.502
+incheon_qtr_four_lane_130,setup_slack_ns,0.311115
+incheon_qtr_four_lane_130,synth_cells,67911
+incheon_qtr_four_lane_130,timed_endpoints,63761
+incheon_qtr_four_lane_130,wire_length_um,6.6961e+06
 incheon_qtr_metal_eco,bench_angle_latency_cycles,22
 incheon_qtr_metal_eco,bench_coincident_loop_latency_cycles,45
 incheon_qtr_metal_eco,bench_idle_end_ns,39254
