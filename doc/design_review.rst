@@ -133,3 +133,33 @@ The derivative's plan was reviewed once, from the requirements, the plan and the
      - low
      - About 1,495 flops a core chain; the placed-design check takes its targets from the netlist's flop count.
      - Placed-design check: chains of 1,495 flops (0 to 6) and 88 (7), 10,553 scan flops, passes; scan shift simulation through all eight chains of the final netlist: passes, no wrong bit
+
+Speed grade at 130 MHz
+----------------------
+
+The speed grade's plan was reviewed once, from the requirements, the plan and the released layouts' figures, in one pass against the budgets. Its figures come from the grade's layout of commit ``73f8641`` (the flow files that every later commit keeps) and its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 7.6 ns reset bound fails in scan shift. On the derivative, ``core_rst_n`` runs through the bypass multiplexer and 15 slew buffers over the 1.3 mm root net into the clock gates' enables, -0.130 ns against 7.6 ns, and moving the multiplexer moves the same wire onto the port's net.
+     - high
+     - The stretch from the multiplexer to the tree's top buffers is a kept chain of four ``sg13g2_buf_16`` over the 1,145 um route, built after global placement.
+     - Shift-mode slack from ``core_rst_n`` on the clock-tree databases, by estimate (``scripts/reset_slacks.tcl``): clock gate enables -0.035 ns on the derivative, +1.055 ns on the grade; recovery pins +1.066 ns and +1.912 ns. Sign-off of the grade at 7.6 ns: +1.112 ns at the gate enables and +2.361 ns at the recovery pins (run record of release 1.2)
+   * - S2
+     - The setup budget came from release 1.0's layout and named one unit, while the derivative's lane mixers and normalizer were known only to be above +0.546 ns.
+     - medium
+     - Each unit is budgeted from the grade's own timing: a per-unit slack table (``scripts/unit_slacks.py``) of the first placement and of the sign-off at 7.692 ns.
+     - First placement of the grade, estimated parasitics and ideal clocks: every unit meets 7.692 ns, the history RAM reads are tightest (+0.184 ns), then lane 3's accumulators (+0.421 ns) and lane 2's code oscillator (+0.438 ns). Sign-off: no endpoint fails, the history RAM reads keep +0.311 ns, the loop unit +0.367 ns, lane 0's mixer +0.434 ns and the normalizer +0.464 ns (run record of release 1.2)
+   * - S3
+     - The plan gave 5.4 ns of slack on the sample inputs at 8.51 ns, where the ceiling is under 4.8 ns.
+     - low
+     - The plan states only that the port paths keep more than 1 ns at 7.692 ns.
+     - Port paths of the grade's sign-off at 7.692 ns: at least +1.108 ns (``ang_ready`` into the output queue), so more than 1 ns on every port path

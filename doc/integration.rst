@@ -302,3 +302,27 @@ The derivative's views pass the same checks as release 1.0's. At the top-level r
 
 The derivative's sky130 reference (``incheon_qtr_sky130_four_lane``) is synthesized only, like release 1.0's, and its netlist and resolved constraints are written to ``build/sky130_four_lane/views``.
 
+
+Speed grade at 130 MHz
+----------------------
+
+The speed grade (``incheon_qtr_four_lane_130``) is built with ``make LEVEL=four_lane_130 final`` into ``build/ihp_four_lane_130`` and its views with ``make LEVEL=four_lane_130 views-level`` into ``build/ihp_four_lane_130/views``. It takes release 1.1's place on the chip: its abstract equals the derivative's in size, pins and obstructions, which our footprint check compares, and the module, port list, pin layers, supplies, spare groups, scan chains and modes are the same. Its figures come from the layout built by the flow files of commit ``73f8641`` and its whole sign-off run.
+
+When the chip swaps release 1.1 for the grade it changes the following and nothing in the floorplan:
+
+======================  ==============================  ==============================
+Item                    Release 1.1                     Speed grade
+======================  ==============================  ==============================
+``core_clk`` period     8.51 ns                         7.692 ns (130 MHz)
+crossing, reset bound   8.5 ns                          7.6 ns, in both modes
+transition limits       the libraries'                  1.0 ns on data pins, 0.5 ns on clock pins (slow)
+constraints             ``constraints/ihp``             ``constraints/ihp_four_lane_130``
+insertion, slow         2.360 ns (mean 2.127 ns)        2.348 ns (mean 2.106 ns)
+insertion, typical      1.477 ns (mean 1.351 ns)        1.457 ns (mean 1.337 ns)
+insertion, fast         0.994 ns (mean 0.919 ns)        0.976 ns (mean 0.907 ns)
+full-load power         105.7 mW                        108.5 mW
+static drop             0.085% (1.02 mV)                0.083% (1.00 mV)
+core reset root         15 repair buffers               4 kept ``sg13g2_buf_16``
+======================  ==============================  ==============================
+
+The port budgets are release 1.1's (3.8 ns into ``smp_*``, 3.4 ns on ``ang_*``, 8 ns on ``apb_*``, 10 ns in scan shift), and they still count from the mean clock arrival at the registers. ``apb_pclk`` keeps 20 ns, and both clocks run at 40 ns in scan shift. The grade's views pass the same checks as the other levels', with the top-level read's bound at 2% of the grade's period (0.154 ns). Every port stays within 0.141 ns of sign-off on the unsafe side (``scan_out[6]`` setup at the slow corner). The ``scan_mode`` and ``scan_en`` ports now each drive one kept ``sg13g2_buf_16`` at the pin, so the chip sees one buffer input on each.

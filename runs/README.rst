@@ -326,3 +326,33 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0, main decks and every extra rule group
      - 
      - ``release_1_1.rst``
+   * - speed grade, first placement at 7.692 ns (estimate, ideal clocks)
+     - ``73f8641``
+     - placement
+     - +0.184
+     - 0
+     - -0.468 (no tree)
+     - 0.098
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - speed grade, first layout, ``--only slack,electrical,clocks`` (electrical failed on the scan port nets)
+     - ``ad138a4``
+     - routed, sign-off timing
+     - +0.313
+     - 0
+     - +0.039
+     - 15 tracks
+     - 0 (router)
+     - 
+     - ``release_1_2.rst``
+   * - speed grade, whole sign-off with ``--record``
+     - ``f6f8909``
+     - sign-off
+     - +0.311
+     - 0
+     - +0.054
+     - 18 tracks
+     - 0
+     - 1,383,524 cells
+     - ``release_1_2.rst``
