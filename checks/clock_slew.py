@@ -1,97 +1,28 @@
 #!/usr/bin/env python3
 import argparse
-import concurrent.futures
-import os
 import pathlib
-import subprocess
 import sys
 
-PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
-SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
-RAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+from clock_session import common_options, run_sessions
 
-# The RAMs' fast view is characterized at -55 C, the cells' at -40 C
-CORNERS = {
-    "slow_1p08V_125C": "slow_1p08V_125C",
-    "fast_1p32V_m40C": "fast_1p32V_m55C",
-    "typ_1p20V_25C": "typ_1p20V_25C",
-}
 SLEWS = pathlib.Path(__file__).with_name("clock_slews.tcl")
 LISTED = 20
 
 
-def session(layout, spef_folder, mode, sdc, corner, folder, timeout):
-    (folder / f"{mode}.{corner}.tsv").unlink(missing_ok=True)
-    cell_lib = PLATFORM / f"lib/sg13g2_stdcell_{corner}.lib"
-    ram_libs = [SRAM / f"lib/{ram}_{CORNERS[corner]}.lib" for ram in RAMS]
-    lefs = [PLATFORM / "lef/sg13g2_tech.lef", PLATFORM / "lef/sg13g2_stdcell.lef"] + [SRAM / f"lef/{ram}.lef" for ram in RAMS]
-    spef = ""
-    if spef_folder:
-        spef = pathlib.Path(spef_folder) / f"{corner}.spef"
-    for path in [layout, sdc, cell_lib, *ram_libs, *lefs] + ([spef] if spef else []):
-        if not pathlib.Path(path).is_file():
-            return f"missing {path}"
-
-    out = folder / f"{mode}.{corner}.slews"
-    log = folder / f"{mode}.{corner}.log"
-    out.unlink(missing_ok=True)
-    environment = dict(os.environ,
-                       SLEW_LEFS=" ".join(map(str, lefs)),
-                       SLEW_LIBS=" ".join(map(str, [cell_lib, *ram_libs])),
-                       SLEW_DEF=str(layout), SLEW_SPEF=str(spef), SLEW_SDC=str(sdc),
-                       SLEW_RC=str(PLATFORM / "setRC.tcl"), SLEW_OUT=str(out))
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SLEWS)]
-    try:
-        with open(log, "w") as stream:
-            run = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return f"timed out after {timeout} s, see {log}"
-    if run.returncode != 0:
-        return f"openroad exited with {run.returncode}, see {log}"
-    if not out.is_file():
-        return f"no slews written, see {log}"
-    lines = out.read_text().splitlines()
-    if not lines or lines[-1] != "done":
-        return f"slews cut short in {out}"
-    return lines[:-1]
-
-
 def main():
     parser = argparse.ArgumentParser(description="slew at every pin of the clock network")
-    parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
-    parser.add_argument("--spef", default="", help="folder of CORNER.spef files; without it, parasitics are estimated")
-    parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC")
-    parser.add_argument("--corner", action="append", choices=list(CORNERS))
+    common_options(parser, "build/checks/clock_slew", 1800)
     parser.add_argument("--limit", type=float, default=0.5, help="ns")
     parser.add_argument("--clock", action="append", help="clock ports that must start a tree (default core_clk, apb_pclk)")
-    parser.add_argument("--out", default="build/checks/clock_slew")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
-    args = parser.parse_args()
-    corners = args.corner or list(CORNERS)
+    args, folder, results = run_sessions(parser, SLEWS, "slews", ("tsv",))
     clocks = args.clock or ["core_clk", "apb_pclk"]
-    modes = []
-    for entry in args.mode:
-        name, _, sdc = entry.partition("=")
-        if not name or not sdc:
-            parser.error(f"--mode {entry}: give NAME=SDC")
-        modes.append((name, sdc))
-    folder = pathlib.Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-
-    jobs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        for mode, sdc in modes:
-            for corner in corners:
-                jobs[mode, corner] = pool.submit(session, args.layout, args.spef, mode, sdc, corner, folder, args.timeout)
 
     faults = []
     worst = None
     names = set()
     print(f"{'mode':6} {'corner':16} {'pins':>6} {'over':>6} {'worst':>7}  worst pin")
-    for (mode, corner), job in jobs.items():
+    for (mode, corner), result in results.items():
         label = f"{mode} {corner}"
-        result = job.result()
         if isinstance(result, str):
             faults.append(f"{label}: {result}")
             continue

@@ -1,24 +1,4 @@
-# LIBRARIES AND LAYOUT
-foreach lef $::env(SLEW_LEFS) { read_lef $lef }
-foreach lib $::env(SLEW_LIBS) { read_liberty $lib }
-read_def $::env(SLEW_DEF)
-
-# PARASITICS
-# Without extracted parasitics the placed layout gets the platform's wire estimates.
-if {$::env(SLEW_SPEF) ne ""} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SLEW_SPEF)] 1]
-  read_spef $::env(SLEW_SPEF)
-  sta::set_path_divider /
-} else {
-  source $::env(SLEW_RC)
-  estimate_parasitics -placement
-}
-
-# CONSTRAINTS
-# An ideal clock gets its slew from the SDC instead of the tree, so every clock is propagated before any slew is read.
-set ::clock_tree_built 1
-read_sdc $::env(SLEW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_session.tcl]
 
 # CLOCK NETWORK
 # STA's clock network: every pin the SDC's clocks reach through wires and combinational arcs, up to the sinks.
@@ -33,7 +13,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 
 # SLEWS
-set out [open $::env(SLEW_OUT) w]
+set out [open $::env(CLOCK_OUT) w]
 set read {}
 foreach pin $network {
   set name [get_full_name $pin]
@@ -61,7 +41,7 @@ foreach pin [lsort -unique $sinks] {
 
 # ANNOTATION
 # A clock net that the SPEF leaves out would be timed without its wire, so its driver is reported.
-if {$::env(SLEW_SPEF) ne ""} {
+if {$::env(CLOCK_SPEF) ne ""} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set unannotated {}
   foreach line [split $text \n] {
