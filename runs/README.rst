@@ -356,3 +356,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,383,524 cells
      - ``release_1_2.rst``
+   * - ``make signoff``, clean checkout, three levels (release 1.2)
+     - ``b4ec26e``
+     - sign-off, three levels
+     - +0.168 / +0.489 / +0.311
+     - 0 / 0 / 0
+     - +0.060 / +0.042 / +0.054
+     - 
+     - 0 / 0 / 0
+     - 1,067,747 / 1,384,924 / 1,383,524 cells
+     - ``release_1_2.rst``
+   * - speed grade, the kit's extra DRC rules (``--only drc -j 4``), not finished
+     - ``f6f8909``
+     - every group but two
+     - 
+     - 
+     - 
+     - 
+     - 0 in the main decks and the four finished rule groups
+     - 
+     - ``release_1_2.rst``

@@ -50,6 +50,28 @@ Runs
      - views written, their checks and the top-level read passed at every mode and corner, every port within
        0.141 ns of sign-off on the unsafe side (``scan_out[6]`` setup at the slow corner)
 
+   * - ``.ci/run``, clean checkout, empty HOME
+     - ``ce23494``
+     - 9 min 15 s
+     - passed (release 1.0 beside the four-lane levels, at 7 threads each)
+   * - ``make signoff``, clean checkout, empty ``build/`` and HOME, 8 threads
+     - ``b4ec26e``
+     - 2 h 55 min
+     - ``SIGNOFF PASS`` for ``incheon_qtr``, ``incheon_qtr_four_lane`` and ``incheon_qtr_four_lane_130`` (30 passed
+       each, the record among them), both references open on their 22 no-layout rows only, every own check passed
+       on all three layouts; the final DEF and netlist of releases 1.0 and 1.1 equal those of their release builds
+       byte for byte, and the grade's equal those of the layout above
+   * - ``make views``, same checkout
+     - ``b4ec26e``
+     - 4 min
+     - views of every level and both references written, their checks and the top-level reads passed at every mode
+       and corner (release 1.0's and 1.1's views were made first, at 4 threads, while the grade's sign-off ran)
+   * - ``make check-clock-tree`` for each level and ``check-clock-slew`` for the grade, at ``ce23494`` on the same
+       build, with the two checks on one shared session script
+     - ``ce23494``
+     - 10 min
+     - passed with the same figures as in the clean run (2.118 / 0.377 ns, 2.360 / 0.343 ns and 2.348 / 0.343 ns at
+       the slow corner; slew 0.256 ns)
 
 Budget by unit
 --------------
@@ -269,7 +291,10 @@ Extra DRC rules
 
 The kit's extra rules started on the grade's final layout in a run of their own
 (``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``) at ``f6f8909``.
-On the derivative they took 6 h 1 min, most of it in the latch-up group on one core. EXTRA_DRC_STATUS
+On the derivative they took 6 h 1 min, most of it in the latch-up group on one core. At this landing, about 4 h in at ``-j 4``
+beside the other runs, the main decks (front, back and wells) and four of the six extra rule groups had finished
+with no marker in their result databases. Group 0 and the latch-up group (LU.c, LU.c1) were still running, each on
+one core, so the run has no verdict yet and the item stays open.
 
 What we would try next
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -286,5 +311,6 @@ What we would try next
 Open
 ----
 
-- The kit's extra DRC rules had not finished on the grade's layout at this landing (see above).
+- The kit's extra DRC rules had not finished on the grade's layout at this landing (see above). They need a run of
+  their own of about 6 h, started first in a session.
 - Two mutants survive, as in release 1.1, both equivalent at the ports.

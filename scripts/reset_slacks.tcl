@@ -1,6 +1,7 @@
 # Shift-mode slack of the core reset port's paths on a placed or clock-tree database, by estimated parasitics:
 # the clock gates' enables and every recovery pin that the port reaches.
-#   RESET_DB=4_cts.odb RESET_SDC=shift.sdc RESET_LIBS="..." RESET_RC=setRC.tcl laypnr -no_init -exit reset_slacks.tcl
+#   RESET_DB=4_cts.odb RESET_SDC=shift.sdc RESET_LIBS="..." RESET_RC=setRC.tcl $LAYOUT_EXE -no_init -exit reset_slacks.tcl
+# with the layout tool of tools/tools.mk, since the clock-tree database is in its own format.
 foreach lib $::env(RESET_LIBS) {
   read_liberty $lib
 }

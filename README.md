@@ -1,14 +1,30 @@
 # Incheon-QTR
 
-Incheon-QTR is the quadrant tracking correlator of a laser terminal's pointing ASIC. It takes four 12-bit quadrant samples per cycle, correlates them in one lane per beacon against that beacon's code and subcarrier, closes each lane's carrier and code loops in a shared loop unit, and sends X and Y angle errors and the beacon power to the mirror controller. This repository holds the block on IHP SG13G2 at 117.5 MHz (slow corner, 1.08 V, 125 C) in two levels from the same RTL: release 1.0 with three lanes and six SRAMs, and release 1.1, the four-lane derivative with eight SRAMs. Each has a sky130 reference at 80 MHz, which is synthesized only.
+Incheon-QTR is the quadrant tracking correlator of a laser terminal's pointing ASIC. It takes four 12-bit quadrant samples per cycle, correlates them in one lane per beacon against that beacon's code and subcarrier, closes each lane's carrier and code loops in a shared loop unit, and sends X and Y angle errors and the beacon power to the mirror controller. This repository holds the block on IHP SG13G2 in three levels from the same RTL: release 1.0 with three lanes and six SRAMs at 117.5 MHz (slow corner, 1.08 V, 125 C), release 1.1, the four-lane derivative with eight SRAMs at 117.5 MHz, and release 1.2, the four-lane speed grade at 130 MHz on release 1.1's footprint. Releases 1.0 and 1.1 each have a sky130 reference at 80 MHz, which is synthesized only.
 
 ![Routed layout, 2220 x 1480 um](doc/images/incheon_qtr.png)
 
-The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it from `make final`); the derivative's is [doc/images/incheon_qtr_four_lane.png](doc/images/incheon_qtr_four_lane.png) (`make LEVEL=four_lane doc/images/incheon_qtr_four_lane.png`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
+The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it from `make final`); the derivative's is [doc/images/incheon_qtr_four_lane.png](doc/images/incheon_qtr_four_lane.png) (`make LEVEL=four_lane doc/images/incheon_qtr_four_lane.png`) and the speed grade's [doc/images/incheon_qtr_four_lane_130.png](doc/images/incheon_qtr_four_lane_130.png) (`make LEVEL=four_lane_130 doc/images/incheon_qtr_four_lane_130.png`). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the run records are in [runs/](runs/README.rst).
+
+## Release 1.2
+
+Release 1.2 is commit `b4ec26e`, and its figures come from that commit. It adds the speed grade `incheon_qtr_four_lane_130`: the four-lane derivative's frozen RTL, locked bench and model at a 7.692 ns core period (130 MHz), on release 1.1's outline, pins, macros and grid, with constraints that a script derives from the released ones (specification, section "Speed grade at 130 MHz"). It has no sky130 reference. Releases 1.0 and 1.1 are built by the same commands and stay as they were. From a clean checkout of `b4ec26e` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (30 checks passed each, the record among them), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on all three layouts (2 h 55 min at 8 threads, beside other runs); `make views` then passed for every level. Release 1.0's and release 1.1's final DEF and netlist from that run equal those of their release builds, byte for byte, and the grade's equal those of the layout whose whole run wrote its figures (`f6f8909`). The commits after `b4ec26e` change documents, records and the tools' notes, and let the two clock checks share one session script (`ce23494`); run at `ce23494` on the same build, the clock tree check gave the same figures on all three layouts and the clock-path slew check the same on the grade's. Record: [runs/release_1_2.rst](runs/release_1_2.rst).
+
+Closed:
+- `SIGNOFF PASS incheon_qtr_four_lane_130` on the layout of the flow files of `73f8641`, first in a whole run with `--record` at `f6f8909` (29 passed, 32 minutes at 8 threads) and again in the clean-checkout run (30 passed, the record among them): setup +0.311 ns (func, slow), +1.112 ns (shift, slow), hold +0.054 ns (fast), every data pin within 1.0 ns at the slow corner, DRC 0, LVS, static drop 0.083%, 108.5 mW, coverage 100% of lines and 99.8% of branches, mutants 93.3% (control 100%).
+- Every own check on that layout: utilization 52.55% (at most 55%), insertion and skew 2.348 / 0.343 ns (slow), 1.457 / 0.177 ns (typical), 0.976 / 0.103 ns (fast), each SRAM clock ahead of its capture registers, clock-path slew at most 0.256 ns against 0.5 ns over every clock pin in every mode and corner, the final footprint equal to the derivative's, idle power 6.70%, grid current, TopMetal2 with TM2.bR, the reset simulations, the loop latency at the lanes and the scan shift through all eight chains.
+- Budget by unit (review finding S2): every unit meets 7.692 ns from the first placement on; at sign-off the history RAM reads are tightest (+0.311 ns), then the loop unit (+0.367 ns). The loop unit's filter-to-rate paths, which fail by up to 0.329 ns on the derivative at 7.692 ns through an `sg13g2_nand4_1` with a 1.86 ns edge, keep +1.048 ns.
+- Reset root (review finding S1): a kept chain of four `sg13g2_buf_16` in place of the derivative's 15 slew buffers; shift-mode slack against 7.6 ns +1.112 ns at the clock gate enables and +2.361 ns at the recovery pins (the derivative: -0.130 ns).
+- Port paths keep at least 1.108 ns (review finding S3). Views of the grade from `make views`, whose top-level read keeps every port within 0.141 ns of sign-off on the unsafe side.
+
+Open:
+- The kit's extra DRC rules on the grade's layout (`signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4`) had not finished at this landing; they took 6 h on the derivative.
+- The derivative's two mutant survivors survive at the grade too (13 and 29, both equivalent at the ports); the bench is locked.
+- The released levels' ECO stage still reads the technology LEF's cut resistance, a tenth of sign-off's; only the grade's takes sign-off's.
 
 ## Release 1.1
 
-Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it change only documents and run records, and add a whole sign-off target and the release's power analysis for the metal-only ECO of release 1.0, which build no layout of either level. It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels, and the derivative's layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane`, 30 passed, 55 minutes); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.1 is commit `36eb736`, and its figures come from that commit. The commits after it, up to release 1.2, change only documents and run records, add a whole sign-off target and the release's power analysis for the metal-only ECO of release 1.0, and add the speed grade; they leave the derivative's layout as it was (the clean-checkout run of release 1.2 rebuilt its final DEF and netlist byte for byte). It adds the four-lane derivative `incheon_qtr_four_lane`: the frozen RTL with `NUM_LANES = 4`, set by a define in its design description, on its own 2,535 x 1,690 um floorplan with eight SRAMs, and its sky130 reference `incheon_qtr_sky130_four_lane`. Release 1.0 is built by the same commands and stays as it was. From a clean checkout of `36eb736` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr` and `SIGNOFF PASS incheon_qtr_four_lane` (30 checks passed each), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on both layouts (119 minutes at 8 threads). `make views` then passed for both levels, and the derivative's layout also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane`, 30 passed, 55 minutes); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's final DEF and netlist from that run equal those of its release build, byte for byte. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
 
 Closed:
 - The derivative's layout on the planned four-lane floorplan (history RAMs at the corners, code RAMs one channel inward, lane 3 in the south-east quadrant, the shared units and six clock gates on the central cross), 840 spare cells and the ECO stage, from the flow files of `1c26e94`.
@@ -55,34 +71,35 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 
 ## Targets
 
-| Target | Limit | Release 1.0 (three lanes) | Release 1.1, four-lane derivative |
-|---|---|---|---|
-| core clock, slow corner | 8.51 ns | +0.168 ns setup slack (func), +1.493 ns (shift) | +0.489 ns (func), +0.770 ns (shift) |
-| hold, every corner | 0 ns | +0.060 ns (fast) | +0.042 ns (fast) |
-| cells | about 32,000 planned; corrected to 53,486 with three lanes | 53,478 at synthesis, 65,511 placed with scan, the trees, repair and 640 spares | 67,539 at synthesis, 85,622 placed with scan, the trees, repair and 840 spares |
-| samples per cycle | at least 1.0 | 1.0 | 1.0 |
-| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | 23 (56 for the last of four coincident dumps) |
-| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | 24 (four coincident lanes) |
-| utilization | 52% | 52.63% (2,220 x 1,480 um die) | 52.58% (2,535 x 1,690 um die) |
-| clock insertion / skew | 2.7 ns / 0.6 ns | 2.118 ns / 0.377 ns (slow), 0.911 ns / 0.146 ns (fast), every sink and the nine SRAM clock pins | 2.360 ns / 0.343 ns (slow), 0.994 ns / 0.110 ns (fast), every sink and the twelve SRAM clock pins |
-| idle over full-load power | at most 15% | 7.13% (5.58 mW against 78.31 mW of standard cells) | 6.81% (6.97 mW against 102.32 mW of standard cells) |
-| static IR drop | at most 3% per rail | 0.073% (0.88 mV) | 0.085% (1.02 mV) |
+| Target | Limit | Release 1.0 (three lanes) | Release 1.1, four-lane derivative | Release 1.2, speed grade |
+|---|---|---|---|---|
+| core clock, slow corner | 8.51 ns (7.692 ns for release 1.2) | +0.168 ns setup slack (func), +1.493 ns (shift) | +0.489 ns (func), +0.770 ns (shift) | +0.311 ns (func), +1.112 ns (shift) at 7.692 ns |
+| hold, every corner | 0 ns | +0.060 ns (fast) | +0.042 ns (fast) | +0.054 ns (fast) |
+| cells | about 32,000 planned; corrected to 53,486 with three lanes | 53,478 at synthesis, 65,511 placed with scan, the trees, repair and 640 spares | 67,539 at synthesis, 85,622 placed with scan, the trees, repair and 840 spares | 67,911 at synthesis, 86,901 placed with scan, the trees, repair and 840 spares |
+| samples per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 |
+| dump to new rates | at most 24 cycles | 23 (45 for the last of three coincident dumps) | 23 (56 for the last of four coincident dumps) | 23 (56 for the last of four coincident dumps) |
+| period end to angle word | at most 32 cycles | 22 (three coincident lanes) | 24 (four coincident lanes) | 24 (four coincident lanes) |
+| utilization | 52% | 52.63% (2,220 x 1,480 um die) | 52.58% (2,535 x 1,690 um die) | 52.55% (2,535 x 1,690 um die, at most 55%) |
+| clock insertion / skew | 2.7 ns / 0.6 ns | 2.118 ns / 0.377 ns (slow), 0.911 ns / 0.146 ns (fast), every sink and the nine SRAM clock pins | 2.360 ns / 0.343 ns (slow), 0.994 ns / 0.110 ns (fast), every sink and the twelve SRAM clock pins | 2.348 ns / 0.343 ns (slow), 0.976 ns / 0.103 ns (fast), every sink and the twelve SRAM clock pins |
+| idle over full-load power | at most 15% | 7.13% (5.58 mW against 78.31 mW of standard cells) | 6.81% (6.97 mW against 102.32 mW of standard cells) | 6.70% (7.01 mW against 104.71 mW of standard cells) |
+| static IR drop | at most 3% per rail | 0.073% (0.88 mV) | 0.085% (1.02 mV) | 0.083% (1.00 mV) |
 
-The release 1.0 column is the clean-checkout build of `e5ac57e`, whose final DEF and netlist equal, byte for byte, those of earlier clean checkouts of `ad5a15f` and `fccf3ad`. The derivative's column is from the clean-checkout `make signoff` of `36eb736`, whose derivative layout equals the one that the flow files of `1c26e94` first built.
+The speed grade's column is from its whole sign-off run with `--record` at `f6f8909` and its own checks on the same layout. The release 1.0 column is the clean-checkout build of `e5ac57e`, whose final DEF and netlist equal, byte for byte, those of earlier clean checkouts of `ad5a15f` and `fccf3ad`. The derivative's column is from the clean-checkout `make signoff` of `36eb736`, whose derivative layout equals the one that the flow files of `1c26e94` first built.
 
 ## Building
 
 The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts, Yosys, OpenROAD, KLayout and Verilator, the IHP SG13G2 and sky130 kits under `$PDK_ROOT`, and the team tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` holds every result and may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
-Each command builds release 1.0 by default and the four-lane derivative with `LEVEL=four_lane` (for example `make LEVEL=four_lane final`), in build folders of its own. `make ci`, `make signoff` and `make views` run both levels.
+Each command builds release 1.0 by default, the four-lane derivative with `LEVEL=four_lane` (for example `make LEVEL=four_lane final`) and the speed grade with `LEVEL=four_lane_130`, in build folders of their own. `make ci`, `make signoff` and `make views` run every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | release 1.0: bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both its levels; the four-state reset simulation, the valid-stage reset check and the lane latency check on the RTL. The derivative: lock, design and bench; IHP and sky130 synthesis; placement; floorplan and scan check; early sign-off of both its levels |
+| `make ci` | release 1.0: bench, coverage and mutants; IHP synthesis and placement; floorplan and scan check; equivalence of the placed netlist; early sign-off of both its levels; the four-state reset simulation, the valid-stage reset check and the lane latency check on the RTL. The derivative, beside release 1.0: lock, design and bench; IHP and sky130 synthesis; placement; floorplan and scan check; early sign-off of both its levels. Then the speed grade: its constraints compared with what the script writes from the released ones, lock and design, synthesis, placement, the footprint compared with the derivative's (and a moved pin refused), early sign-off |
 | `make final` | IHP layout through clock tree, routing, the ECO stage, and the GDS |
-| `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift) |
+| `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift; for the speed grade also clock-path slew, SRAM clocks against their capture registers and the final footprint) |
+| `make grade-constraints`, `make check-constraints` | write the speed grade's constraints from the released ones, or compare the committed copies with what the script writes |
 | `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min) |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min), and `signoff/incheon_qtr_four_lane_130_extra_rules.toml` for the speed grade |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
