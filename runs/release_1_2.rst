@@ -51,8 +51,8 @@ Runs
        0.141 ns of sign-off on the unsafe side (``scan_out[6]`` setup at the slow corner)
 
    * - ``.ci/run``, clean checkout, empty HOME
-     - ``ce23494``
-     - 9 min 15 s
+     - ``ce23494``, ``14b55b3``
+     - 9 min 15 s, 9 min 12 s
      - passed (release 1.0 beside the four-lane levels, at 7 threads each)
    * - ``make signoff``, clean checkout, empty ``build/`` and HOME, 8 threads
      - ``b4ec26e``
