@@ -97,7 +97,7 @@ RTL_DEFINE_FLAGS := $(foreach define,$(SYNTH_DEFINES),-D$(define))
 
 .PHONY: all ci ci-lanes ci-release ci-four-lane ci-four-lane-130 grade-constraints check-constraints function function-bench function-design synth synth-sky130 place check-floorplan equivalence early cts \
   grt route eco final views views-level views-sky130 signoff-run signoff-reference signoff signoff-level metal-eco \
-  metal-eco-list signoff-metal-eco signoff-metal-eco-whole check-footprint check-footprint-final FORCE
+  metal-eco-list signoff-metal-eco signoff-metal-eco-whole views-metal-eco check-footprint check-footprint-final FORCE
 all: ci
 
 # Release 1.0 in full, side by side with the derivative's lock, design, bench, synthesis, placement, floorplan check
@@ -396,6 +396,15 @@ signoff-metal-eco-whole: $(IHP_METAL_ECO)/eco_list.txt
 	$(MAKE) --no-print-directory power-runs $(METAL_ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(METAL_ECO_CHECKS) || status=1; \
 	exit $$status
+
+# Hand-off views of the changed layout, written and checked as the release's are, from the variant's database and the
+# parasitics of its whole sign-off run (signoff-metal-eco-whole first), in a folder of their own
+IHP_METAL_ECO_VIEWS := $(IHP_METAL_ECO)/views
+views-metal-eco: $(IHP_METAL_ECO)/eco_list.txt
+	$(MAKE) --no-print-directory IHP_VIEWS=$(IHP_METAL_ECO_VIEWS) VIEW_DB=$(IHP_METAL_ECO_RESULTS)/6_final.odb \
+	  VIEW_DEF=$(IHP_METAL_ECO_DEF) VIEW_NETLIST=$(IHP_METAL_ECO)/incheon_qtr.v VIEW_GDS=$(IHP_METAL_ECO)/incheon_qtr.gds \
+	  VIEWS_SIGNOFF_RUN=$(BUILD)/signoff/metal_eco_whole $(IHP_METAL_ECO_VIEWS)/checked
+	@cat $(IHP_METAL_ECO_VIEWS)/checked
 endif
 
 # HAND-OFF VIEWS
@@ -407,6 +416,11 @@ endif
 # sign-off on a scan output.
 IHP_VIEWS := $(IHP_DIR)/views
 IHP_FINAL_DB := $(IHP_RESULTS)/6_final.odb
+# The layout that the views are written from: the level's final one, or another such as the metal-only ECO's
+VIEW_DB := $(IHP_FINAL_DB)
+VIEW_DEF := $(IHP_FINAL_DEF)
+VIEW_NETLIST := $(IHP_RESULTS)/6_final.v
+VIEW_GDS := $(IHP_RESULTS)/6_final.gds
 IHP_DIE_AREA := $(call flow_setting,DIE_AREA)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -438,13 +452,13 @@ views-level: $(IHP_VIEWS)/checked $(if $(SKY130_NAME),views-sky130)
 
 .SECONDARY: $(foreach case,$(VIEW_CASES),$(IHP_VIEWS)/incheon_qtr_$(case).lib $(IHP_VIEWS)/incheon_qtr_$(case).sdc $(IHP_VIEWS)/reference/$(case).tsv)
 
-$(IHP_VIEWS)/inputs.sha256: FORCE $(IHP_FINAL_DEF)
+$(IHP_VIEWS)/inputs.sha256: FORCE $(VIEW_DEF)
 	@mkdir -p $(IHP_VIEWS)
-	@$(STAMP) $@ "$(VIEW_CASES)" $(IHP_FINAL_DB) $(IHP_VIEW_SCRIPTS) $(IHP_CONSTRAINTS)/func.sdc $(IHP_CONSTRAINTS)/shift.sdc \
+	@$(STAMP) $@ "$(VIEW_CASES)" $(VIEW_DB) $(IHP_VIEW_SCRIPTS) $(IHP_CONSTRAINTS)/func.sdc $(IHP_CONSTRAINTS)/shift.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF_RUN)/parasitics/$(corner).spef)
 
 $(IHP_VIEWS)/incheon_qtr.lef: $(IHP_VIEWS)/inputs.sha256
-	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
+	VIEWS_DB=$(VIEW_DB) VIEWS_OUT=$(IHP_VIEWS) $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/abstract.tcl \
 	  > $(IHP_VIEWS)/abstract.log 2>&1 || { tail -20 $(IHP_VIEWS)/abstract.log; exit 1; }
 
 $(IHP_VIEWS)/extracted: $(IHP_VIEWS)/inputs.sha256
@@ -452,14 +466,14 @@ $(IHP_VIEWS)/extracted: $(IHP_VIEWS)/inputs.sha256
 	touch $@
 
 $(IHP_VIEWS)/incheon_qtr_%.lib: $(IHP_VIEWS)/extracted
-	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
+	VIEWS_DB=$(VIEW_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
 	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/timing_model.tcl > $(IHP_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/$*.log; exit 1; }
 
 # Constraints that stand alone: every value resolved in a session that reads the project's SDC as sign-off does
 $(IHP_VIEWS)/incheon_qtr_%.sdc: $(IHP_VIEWS)/extracted flow/ihp/constraints.py
-	VIEWS_DB=$(IHP_FINAL_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_NAME=incheon_qtr_$* VIEWS_CORNER=$(call view_corner,$*) \
+	VIEWS_DB=$(VIEW_DB) VIEWS_OUT=$(IHP_VIEWS) VIEWS_NAME=incheon_qtr_$* VIEWS_CORNER=$(call view_corner,$*) \
 	  VIEWS_LIBS="$(call view_libs,$(call view_corner,$*))" VIEWS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit flow/ihp/constraints.tcl > $(IHP_VIEWS)/$*.constraints.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/$*.constraints.log; exit 1; }
@@ -468,16 +482,16 @@ $(IHP_VIEWS)/incheon_qtr_%.sdc: $(IHP_VIEWS)/extracted flow/ihp/constraints.py
 	  --corner $(call view_corner,$*) --out $@
 
 $(IHP_VIEWS)/incheon_qtr.v: $(IHP_VIEWS)/inputs.sha256
-	cp $(IHP_RESULTS)/6_final.v $@
+	cp $(VIEW_NETLIST) $@
 
 $(IHP_VIEWS)/incheon_qtr.gds: $(IHP_VIEWS)/inputs.sha256
-	cp $(IHP_RESULTS)/6_final.gds $@
+	cp $(VIEW_GDS) $@
 
 # Worst slack at each port with the sign-off run's parasitics and the committed constraints
 $(IHP_VIEWS)/reference/%.tsv: $(IHP_VIEWS)/inputs.sha256 checks/port_slacks.tcl
 	mkdir -p $(dir $@)
 	test -s $(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef || { echo "no sign-off parasitics in $(VIEWS_SIGNOFF_RUN)"; exit 1; }
-	PORTS_DB=$(IHP_FINAL_DB) PORTS_SPEF=$(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef \
+	PORTS_DB=$(VIEW_DB) PORTS_SPEF=$(VIEWS_SIGNOFF_RUN)/parasitics/$(call view_corner,$*).spef \
 	  PORTS_SDC=$(IHP_CONSTRAINTS)/$(call view_mode,$*).sdc PORTS_LIBS="$(call view_libs,$(call view_corner,$*))" PORTS_OUT=$@.part \
 	  $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit checks/port_slacks.tcl > $(IHP_VIEWS)/reference/$*.log 2>&1 \
 	  || { tail -20 $(IHP_VIEWS)/reference/$*.log; exit 1; }
