@@ -86,6 +86,18 @@ Runs
      - ``ba84a02``
      - 61 min
      - ``SIGNOFF PASS incheon_qtr_metal_eco`` (31 passed, the record check among them), every own check passed
+   * - ``make metal-eco THREADS=8``, on the clean-checkout build of release 1.2 (``b4ec26e``)
+     - ``b9a99b9``
+     - 4 min
+     - ECO list check passed; release and ECO final DEF and netlist byte-identical to the build above
+   * - ``make signoff-metal-eco-whole THREADS=6``, same build, beside two runs of the extra DRC rules
+     - ``b9a99b9``
+     - 46 min
+     - ``SIGNOFF PASS incheon_qtr_metal_eco`` (31 passed), every own check passed, the same figures as below
+   * - ``make views-metal-eco THREADS=6``, same build
+     - ``79a4b0e`` (views target; layout and sign-off of ``b9a99b9``)
+     - 2 min
+     - views written and checked; top-level read within 0.170 ns of sign-off on the unsafe side at every mode and corner
 
 The ECO script itself takes about 20 seconds: extraction, an incremental global route of the three changed nets and a
 detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the ECO-list check
@@ -260,11 +272,26 @@ scan shift                             eight chains          eight chains, 0 wro
 The scan check compares the chains with the lengths that the flow reported in its global placement step's own log:
 the same lines that the placement stage's log holds in the release's checks.
 
+Hand-off views
+--------------
+
+``make views-metal-eco`` writes the ECO layout's views as ``make views`` writes the release's, into
+``build/ihp/metal_eco/views``: the abstract LEF, the netlist, the GDS, the SPEF of each corner from the ECO's whole
+sign-off run (so ``make signoff-metal-eco-whole`` comes first), a Liberty model and resolved constraints for each mode
+and corner, each model in a session of its own, and the same top-level read. It reads the ECO variant's database; the
+netlist holds the two new nets and the SPEF has them. Run on the build above, its checks gave::
+
+    views func: 222 ports match in LEF and Liberty (1 tied off), LEF 2220 x 1480 um, core_clk clock-to-output at most 4.761 ns slow, 3.023 ns typical, 2.003 ns fast
+    top func slow_1p08V_125C: 426 port checks, none more than 0.170 ns above sign-off, 18 more than that below; largest difference -0.255 ns (scan_out[3] hold)
+    top func fast_1p32V_m40C: 426 port checks, none more than 0.170 ns above sign-off, 0 more than that below; largest difference -0.075 ns (scan_out[0] hold)
+
+Every line of the check's output equals the release views' on the same build, and the LEF and the six Liberty models
+equal the release's, since the two inverters sit on an internal path that no port arc reaches.
+
 Not run
 -------
 
 - The kit's extra DRC rules were not run on the ECO layout; the whole run, like the release's, leaves them out.
-- ``make views`` reads the release database only, so no abstract, timing model or SPEF of the ECO layout was written.
 - The ECO's router never met the stop on a pin without access point. The script does not yet destroy the wires of
   the nets named in that message and route again.
 - The demonstration keeps the function. A fix that changes it also needs the RTL change as a patch in ``eco/`` and

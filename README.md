@@ -8,7 +8,7 @@ The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.2
 
-Release 1.2 is commit `b4ec26e`, and its figures come from that commit. It adds the speed grade `incheon_qtr_four_lane_130`: the four-lane derivative's frozen RTL, locked bench and model at a 7.692 ns core period (130 MHz), on release 1.1's outline, pins, macros and grid, with constraints that a script derives from the released ones (specification, section "Speed grade at 130 MHz"). It has no sky130 reference. Releases 1.0 and 1.1 are built by the same commands and stay as they were. From a clean checkout of `b4ec26e` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (30 checks passed each, the record among them), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on all three layouts (2 h 55 min at 8 threads, beside other runs); `make views` then passed for every level. Release 1.0's and release 1.1's final DEF and netlist from that run equal those of their release builds, byte for byte, and the grade's equal those of the layout whose whole run wrote its figures (`f6f8909`). The commits after `b4ec26e` change documents, records and the tools' notes, and let the two clock checks share one session script (`ce23494`); run at `ce23494` on the same build, the clock tree check gave the same figures on all three layouts and the clock-path slew check the same on the grade's. Record: [runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.2 is commit `b4ec26e`, and its figures come from that commit. It adds the speed grade `incheon_qtr_four_lane_130`: the four-lane derivative's frozen RTL, locked bench and model at a 7.692 ns core period (130 MHz), on release 1.1's outline, pins, macros and grid, with constraints that a script derives from the released ones (specification, section "Speed grade at 130 MHz"). It has no sky130 reference. Releases 1.0 and 1.1 are built by the same commands and stay as they were. From a clean checkout of `b4ec26e` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (30 checks passed each, the record among them), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on all three layouts (2 h 55 min at 8 threads, beside other runs); `make views` then passed for every level. Release 1.0's and release 1.1's final DEF and netlist from that run equal those of their release builds, byte for byte, and the grade's equal those of the layout whose whole run wrote its figures (`f6f8909`). The commits after `b4ec26e` change documents, records and the tools' notes, let the two clock checks share one session script (`ce23494`), and add a target for the metal-only ECO's hand-off views and a configuration for the kit's extra DRC rules on that layout, which leave every level's results as they were; run at `ce23494` on the same build, the clock tree check gave the same figures on all three layouts and the clock-path slew check the same on the grade's. Record: [runs/release_1_2.rst](runs/release_1_2.rst).
 
 Closed:
 - `SIGNOFF PASS incheon_qtr_four_lane_130` on the layout of the flow files of `73f8641`, first in a whole run with `--record` at `f6f8909` (29 passed, 32 minutes at 8 threads) and again in the clean-checkout run (30 passed, the record among them): setup +0.311 ns (func, slow), +1.112 ns (shift, slow), hold +0.054 ns (fast), every data pin within 1.0 ns at the slow corner, DRC 0, LVS, static drop 0.083%, 108.5 mW, coverage 100% of lines and 99.8% of branches, mutants 93.3% (control 100%).
@@ -55,7 +55,7 @@ Closed:
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
 - The kit's extra DRC rules on the release layout, in a sign-off run of their own (`signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 3 h 39 min ([runs/extra_drc_rules.rst](runs/extra_drc_rules.rst)).
 - Hand-off views (`make views`): abstract LEF, SPEF for each corner (since release 1.1 the sign-off run's own), a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
-- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged. Since release 1.1 the ECO layout also passes the whole sign-off and every own check (`make signoff-metal-eco-whole` at `ba84a02`: `SIGNOFF PASS incheon_qtr_metal_eco`, 31 passed, with the release's power analysis; every figure equals the release layout's) ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
+- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged. Since release 1.1 the ECO layout also passes the whole sign-off and every own check (`make signoff-metal-eco-whole` at `ba84a02`: `SIGNOFF PASS incheon_qtr_metal_eco`, 31 passed, with the release's power analysis; every figure equals the release layout's). After release 1.2 the whole run passed again at `b9a99b9` on the clean-checkout build of `b4ec26e`, and `make views-metal-eco` (`79a4b0e`) now writes and checks the ECO layout's hand-off views, whose check lines equal the release's ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
 - A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
 
@@ -65,7 +65,7 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models still read more output setup slack at a top than sign-off, within the 0.17 ns bound. Part of the earlier gap came from our own extraction for the views (a tenth of the via resistance, 3 to 5% less capacitance on long nets); the views now take the sign-off run's parasitics, and what remains is the model's own (up to 0.088 ns at release 1.0 and 0.125 ns at the derivative, on `scan_out` ports at the slow corner). The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
-- `make views` does not yet write the metal-only ECO's hand-off views, and the kit's extra DRC rules have not run on its layout. No fix that changes the function has been tried with the spares.
+- The kit's extra DRC rules have not yet passed on the metal-only ECO's layout (`signoff run signoff/incheon_qtr_metal_eco_extra_rules.toml --only drc -j 4`). No fix that changes the function has been tried with the spares.
 - The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO), and the metal-only ECO repeats the ECO stage's summary lines. The ECO stage's copies were not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
 - Release 1.0's synthesis reads the PDK's cell library (revision 0.1.4), while its layout, sign-off and views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic. It is kept so that release 1.0's netlist stays as signed off; the derivative reads 0.1.3 throughout.
 
@@ -103,6 +103,7 @@ Each command builds release 1.0 by default, the four-lane derivative with `LEVEL
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
+| `make views-metal-eco` | the hand-off views of that layout, written and checked as `make views` does for the release, after `make signoff-metal-eco-whole` |
 | `make check-selftest` | each own check on its bad inputs |
 
 Every result of the release comes from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout. A clean checkout of `fccf3ad` with an empty `build/` and an empty HOME then rebuilt the same final DEF and netlist, byte for byte, and its `make signoff` passed again (`SIGNOFF PASS incheon_qtr`, 30 passed, the reference open only on its pending rows, every own check passed, 50 minutes at 8 threads).
