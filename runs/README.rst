@@ -366,6 +366,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0 / 0 / 0
      - 1,067,747 / 1,384,924 / 1,383,524 cells
      - ``release_1_2.rst``
+   * - speed grade under the release bars (``--release -j 4``), clean-checkout build of ``b4ec26e``
+     - ``ce23494``
+     - sign-off
+     - +0.311
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 1,383,524 cells
+     - ``release_1_2.rst``
    * - speed grade, the kit's extra DRC rules (``--only drc -j 4``), not finished
      - ``f6f8909``
      - every group but two

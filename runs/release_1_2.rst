@@ -72,6 +72,11 @@ Runs
      - 10 min
      - passed with the same figures as in the clean run (2.118 / 0.377 ns, 2.360 / 0.343 ns and 2.348 / 0.343 ns at
        the slow corner; slew 0.256 ns)
+   * - ``signoff run signoff/incheon_qtr_four_lane_130.toml --release -j 4``, own ``--out``, same build
+     - ``ce23494``
+     - 55 min
+     - ``SIGNOFF PASS incheon_qtr_four_lane_130`` (30 passed) under the release bars, where no item may stay open;
+       the kit's extra rules are left out of a release of over 10,000 cells
 
 Budget by unit
 --------------
@@ -285,6 +290,27 @@ Mutants score 93.3% (28 of 30 caught) and control mutants 100%. The two survivor
 equivalent at the ports: mutant 13 (``u_frontend.input_valid`` never reset) and mutant 29 (``u_normalizer.busy``
 stuck high through ``unit_count[3]``, which only holds the shared clock gate open), with the reasons in the run record
 of the four-lane function on the RTL. The bench is locked, so no better test can be added for them here.
+
+Under the release bars
+----------------------
+
+The grade's layout from the clean checkout of ``b4ec26e`` then passed a run under the release bars, which allow no
+open item and count only the design's own bench for coverage and mutants (``signoff run
+signoff/incheon_qtr_four_lane_130.toml --release -j 4``, from a checkout of ``ce23494`` on that build, whose
+configuration, limits, constraints and layout are those of ``b4ec26e``; 55 min beside two runs of the extra DRC
+rules). Excerpt of its summary::
+
+    PASS  bench        14 of 14 items passed, 803 s
+    PASS  slack        39 of 39 items passed, 2064 s
+    PASS  coverage     3 of 3 items passed, 2722 s
+    PASS  drc          3 of 3 items passed, 3172 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 3253 s
+            note: survivor 13 (all): rtl/qtr_frontend.sv:21: u_frontend.input_valid is never reset
+            note: survivor 29 (all): rtl/qtr_normalizer.sv:264: u_normalizer.unit_count[3] stuck at 1 in
+            'unit_count[lane] != 4'd0', in the logic of u_normalizer.busy (Yosys's $reduce_bool, pin A, bit 3 of 4)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS incheon_qtr_four_lane_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Extra DRC rules
 ---------------

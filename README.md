@@ -8,7 +8,7 @@ The picture is release 1.0's layout (`make doc/images/incheon_qtr.png` scales it
 
 ## Release 1.2
 
-Release 1.2 is commit `b4ec26e`, and its figures come from that commit. It adds the speed grade `incheon_qtr_four_lane_130`: the four-lane derivative's frozen RTL, locked bench and model at a 7.692 ns core period (130 MHz), on release 1.1's outline, pins, macros and grid, with constraints that a script derives from the released ones (specification, section "Speed grade at 130 MHz"). It has no sky130 reference. Releases 1.0 and 1.1 are built by the same commands and stay as they were. From a clean checkout of `b4ec26e` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (30 checks passed each, the record among them), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on all three layouts (2 h 55 min at 8 threads, beside other runs); `make views` then passed for every level. Release 1.0's and release 1.1's final DEF and netlist from that run equal those of their release builds, byte for byte, and the grade's equal those of the layout whose whole run wrote its figures (`f6f8909`). The commits after `b4ec26e` change documents, records and the tools' notes, let the two clock checks share one session script (`ce23494`), and add a target for the metal-only ECO's hand-off views and a configuration for the kit's extra DRC rules on that layout, which leave every level's results as they were; run at `ce23494` on the same build, the clock tree check gave the same figures on all three layouts and the clock-path slew check the same on the grade's. Record: [runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.2 is commit `b4ec26e`, and its figures come from that commit. It adds the speed grade `incheon_qtr_four_lane_130`: the four-lane derivative's frozen RTL, locked bench and model at a 7.692 ns core period (130 MHz), on release 1.1's outline, pins, macros and grid, with constraints that a script derives from the released ones (specification, section "Speed grade at 130 MHz"). It has no sky130 reference. Releases 1.0 and 1.1 are built by the same commands and stay as they were. From a clean checkout of `b4ec26e` with an empty `build/` and an empty HOME, `make signoff` ended in `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (30 checks passed each, the record among them), both references were open only on their 22 rows that need a layout or a final netlist, and every one of the project's own checks passed on all three layouts (2 h 55 min at 8 threads, beside other runs); `make views` then passed for every level, and the grade's layout from that run also passed under the release bars, where no item may stay open (`signoff run signoff/incheon_qtr_four_lane_130.toml --release`, `SIGNOFF PASS incheon_qtr_four_lane_130`, 30 passed, 55 minutes, run at `ce23494`); that run leaves out the kit's extra DRC rules, as it does for every release of over 10,000 cells. Release 1.0's and release 1.1's final DEF and netlist from that run equal those of their release builds, byte for byte, and the grade's equal those of the layout whose whole run wrote its figures (`f6f8909`). The commits after `b4ec26e` change documents, records and the tools' notes, let the two clock checks share one session script (`ce23494`), and add a target for the metal-only ECO's hand-off views and a configuration for the kit's extra DRC rules on that layout, which leave every level's results as they were; run at `ce23494` on the same build, the clock tree check gave the same figures on all three layouts and the clock-path slew check the same on the grade's. Record: [runs/release_1_2.rst](runs/release_1_2.rst).
 
 Closed:
 - `SIGNOFF PASS incheon_qtr_four_lane_130` on the layout of the flow files of `73f8641`, first in a whole run with `--record` at `f6f8909` (29 passed, 32 minutes at 8 threads) and again in the clean-checkout run (30 passed, the record among them): setup +0.311 ns (func, slow), +1.112 ns (shift, slow), hold +0.054 ns (fast), every data pin within 1.0 ns at the slow corner, DRC 0, LVS, static drop 0.083%, 108.5 mW, coverage 100% of lines and 99.8% of branches, mutants 93.3% (control 100%).
