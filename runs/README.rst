@@ -236,6 +236,16 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,067,747 cells
      - ``metal_only_eco.rst``
+   * - metal-only ECO, the kit's extra DRC rules (``--only drc -j 4``), clean-checkout build of ``b4ec26e``
+     - ``b9a99b9``
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 0, main decks and every extra rule group
+     - 
+     - ``metal_only_eco.rst``
    * - four-lane derivative on the RTL: bench, coverage and mutants, own reset and loop latency checks
      - ``0eb50e6``
      - bench

@@ -98,6 +98,10 @@ Runs
      - ``79a4b0e`` (views target; layout and sign-off of ``b9a99b9``)
      - 2 min
      - views written and checked; top-level read within 0.170 ns of sign-off on the unsafe side at every mode and corner
+   * - ``signoff run signoff/incheon_qtr_metal_eco_extra_rules.toml --only drc -j 4``, own ``--out``, same build
+     - ``b9a99b9``
+     - 3 h 49 min
+     - ``PASS drc``: the main decks and every extra rule group with no marker
 
 The ECO script itself takes about 20 seconds: extraction, an incremental global route of the three changed nets and a
 detailed route of 3 seconds. The flow's finish stage and GDS merge take another 25 seconds, and the ECO-list check
@@ -288,10 +292,26 @@ netlist holds the two new nets and the SPEF has them. Run on the build above, it
 Every line of the check's output equals the release views' on the same build, and the LEF and the six Liberty models
 equal the release's, since the two inverters sit on an internal path that no port arc reaches.
 
+Extra DRC rules
+---------------
+
+The whole run, like the release's, leaves out the kit's extra DRC rules. They ran on the ECO layout in a run of their
+own (``signoff run signoff/incheon_qtr_metal_eco_extra_rules.toml --only drc -j 4``, own ``--out``, on the build
+above, beside the extra rules of the speed grade and other runs)::
+
+    PASS  drc          3 of 3 items passed, 13756 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL incheon_qtr_metal_eco_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is partial only because ``--only drc`` leaves the other checks out, which the whole run passes. Every
+result database of the run holds no marker: the main deck's wells, front end and back end (584 to 699 s each), extra
+group 0 (9,942 s), groups 1 to 3 (LU.a, LU.d, LU.d1; 1,254 to 1,354 s), the latch-up group LU.c and LU.c1
+(13,442 s on one core) and group 5 (778 s).
+
 Not run
 -------
 
-- The kit's extra DRC rules were not run on the ECO layout; the whole run, like the release's, leaves them out.
 - The ECO's router never met the stop on a pin without access point. The script does not yet destroy the wires of
   the nets named in that message and route again.
 - The demonstration keeps the function. A fix that changes it also needs the RTL change as a patch in ``eco/`` and

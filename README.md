@@ -55,7 +55,7 @@ Closed:
 - The project's own checks on the same layout: utilization, insertion and skew, idle power, grid current, TopMetal2 with TM2.bR, the four-state reset simulation and the valid-stage reset check on the RTL and the final netlist, the loop latency timed at the lanes, and the scan shift through all eight chains.
 - The kit's extra DRC rules on the release layout, in a sign-off run of their own (`signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 3 h 39 min ([runs/extra_drc_rules.rst](runs/extra_drc_rules.rst)).
 - Hand-off views (`make views`): abstract LEF, SPEF for each corner (since release 1.1 the sign-off run's own), a Liberty model for each mode and corner, each written in a session of its own, constraints with every value resolved, and a top-level read that holds every port to sign-off's slack within 0.17 ns on the unsafe side; the sky130 reference's netlist and constraints.
-- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged. Since release 1.1 the ECO layout also passes the whole sign-off and every own check (`make signoff-metal-eco-whole` at `ba84a02`: `SIGNOFF PASS incheon_qtr_metal_eco`, 31 passed, with the release's power analysis; every figure equals the release layout's). After release 1.2 the whole run passed again at `b9a99b9` on the clean-checkout build of `b4ec26e`, and `make views-metal-eco` (`79a4b0e`) now writes and checks the ECO layout's hand-off views, whose check lines equal the release's ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
+- A metal-only fix with the spare cells (`make metal-eco`): an ECO list of pin moves applied to the release database and checked to change exactly the listed nets, then signed off on its own configuration, whose frozen check judges the cells, their places, the base layers, pins and outline unchanged. Since release 1.1 the ECO layout also passes the whole sign-off and every own check (`make signoff-metal-eco-whole` at `ba84a02`: `SIGNOFF PASS incheon_qtr_metal_eco`, 31 passed, with the release's power analysis; every figure equals the release layout's). After release 1.2 the whole run passed again at `b9a99b9` on the clean-checkout build of `b4ec26e`, and `make views-metal-eco` (`79a4b0e`) now writes and checks the ECO layout's hand-off views, whose check lines equal the release's. The kit's extra DRC rules passed on the ECO layout too, in a run of their own at `b9a99b9` (`signoff run signoff/incheon_qtr_metal_eco_extra_rules.toml --only drc -j 4`: `PASS drc`, every rule group with no marker, 3 h 49 min) ([runs/metal_only_eco.rst](runs/metal_only_eco.rst)).
 - The sky130 reference maps with no unresolved instance, passes lock, design, size, bench, coverage, mutants, the goals and the record, and its constraints pass the early check.
 - A second mutant had survived in the reference's runs since `98a5d54` without being listed (`u_apb_bridge.busy` not held while a transfer is pending). At the reference's 12.5 ns clock an APB reset never met a transfer that the core half had already taken. `test=reset_apb` now sweeps the APB reset over every core cycle of a held history read and checks the next transfer against the model, and catches that mutant at both periods.
 
@@ -65,7 +65,7 @@ Open (each in [signoff/pending](signoff/pending) with its reason, or below):
 - One branch is never reached: the bridge's case of `apb_pready` high outside an access phase, which an APB3 master never produces (coverage 99.8% of branches). A clearing write of `LOOP_LATENCY` in the same cycle as an update is reached, but the ports cannot tell its order, so the bench accepts either legal value.
 - The hand-off models still read more output setup slack at a top than sign-off, within the 0.17 ns bound. Part of the earlier gap came from our own extraction for the views (a tenth of the via resistance, 3 to 5% less capacitance on long nets); the views now take the sign-off run's parasitics, and what remains is the model's own (up to 0.088 ns at release 1.0 and 0.125 ns at the derivative, on `scan_out` ports at the slow corner). The resets are not compared at the top, since their bound cannot be put into a Liberty arc ([doc/integration.rst](doc/integration.rst)).
 - Neither the ECO stage nor the metal-only ECO has met the router's stop on a pin without access point, and the scripts do not yet route again after it.
-- The kit's extra DRC rules have not yet passed on the metal-only ECO's layout (`signoff run signoff/incheon_qtr_metal_eco_extra_rules.toml --only drc -j 4`). No fix that changes the function has been tried with the spares.
+- No fix that changes the function has been tried with the spares.
 - The scaling of the extracted capacitance for each corner is written out in three scripts (the ECO stage, the views and the metal-only ECO), and the metal-only ECO repeats the ECO stage's summary lines. The ECO stage's copies were not shared, because a change of that script would rebuild the release layout. The own checks' testbenches repeat the block's port list.
 - Release 1.0's synthesis reads the PDK's cell library (revision 0.1.4), while its layout, sign-off and views read the flow platform's copy (0.1.3), whose cells are 2 to 3% faster. Synthesis is therefore slightly pessimistic. It is kept so that release 1.0's netlist stays as signed off; the derivative reads 0.1.3 throughout.
 
@@ -99,7 +99,7 @@ Each command builds release 1.0 by default, the four-lane derivative with `LEVEL
 | `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift; for the speed grade also clock-path slew, SRAM clocks against their capture registers and the final footprint) |
 | `make grade-constraints`, `make check-constraints` | write the speed grade's constraints from the released ones, or compare the committed copies with what the script writes |
 | `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min), and `signoff/incheon_qtr_four_lane_130_extra_rules.toml` for the speed grade |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min), `signoff/incheon_qtr_four_lane_130_extra_rules.toml` for the speed grade, and `signoff/incheon_qtr_metal_eco_extra_rules.toml` for the metal-only ECO's layout (3 h 49 min) |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
