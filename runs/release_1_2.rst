@@ -316,11 +316,13 @@ Extra DRC rules
 ---------------
 
 The kit's extra rules started on the grade's final layout in a run of their own
-(``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``) at ``f6f8909``.
-On the derivative they took 6 h 1 min, most of it in the latch-up group on one core. At this landing, about 4 h in at ``-j 4``
-beside the other runs, the main decks (front, back and wells) and four of the six extra rule groups had finished
-with no marker in their result databases. Group 0 and the latch-up group (LU.c, LU.c1) were still running, each on
-one core, so the run has no verdict yet and the item stays open.
+(``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``) at ``f6f8909``,
+and again on the clean-checkout build of ``b4ec26e`` from a checkout of ``ce23494`` (the same layout). On the
+derivative they took 6 h 1 min, most of it in the latch-up group on one core. The first run was stopped at a landing
+with its main decks and four of the six extra groups finished. In the second, at this landing, the main decks (front,
+back and wells) and extra groups 0, 1, 2, 3 and 5 had finished with no marker in their result databases (group 0 in
+14,676 s); the latch-up group (LU.c, LU.c1) was still running on one core, so the run has no verdict yet and the item
+stays open.
 
 What we would try next
 ~~~~~~~~~~~~~~~~~~~~~~
