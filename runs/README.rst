@@ -396,3 +396,13 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0 in the main decks and the four finished rule groups
      - 
      - ``release_1_2.rst``
+   * - speed grade, the kit's extra DRC rules (``--only drc -j 4``), clean-checkout build of ``b4ec26e``
+     - ``ce23494``
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 0, main decks and every extra rule group
+     - 
+     - ``release_1_2.rst``

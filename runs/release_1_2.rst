@@ -77,6 +77,10 @@ Runs
      - 55 min
      - ``SIGNOFF PASS incheon_qtr_four_lane_130`` (30 passed) under the release bars, where no item may stay open;
        the kit's extra rules are left out of a release of over 10,000 cells
+   * - ``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``, same build
+     - ``ce23494``
+     - 5 h 39 min
+     - ``PASS drc``: the main decks and every extra rule group with no marker
 
 Budget by unit
 --------------
@@ -315,17 +319,24 @@ rules). Excerpt of its summary::
 Extra DRC rules
 ---------------
 
-The kit's extra rules started on the grade's final layout in a run of their own
-(``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``) at ``f6f8909``,
-and again on the clean-checkout build of ``b4ec26e`` from a checkout of ``ce23494`` (the same layout). On the
-derivative they took 6 h 1 min, most of it in the latch-up group on one core. The first run was stopped at a landing
-with its main decks and four of the six extra groups finished. In the second, at this landing, the main decks (front,
-back and wells) and extra groups 0, 1, 2, 3 and 5 had finished with no marker in their result databases (group 0 in
-14,676 s); the latch-up group (LU.c, LU.c1) was still running on one core, so the run has no verdict yet and the item
-stays open.
+The kit's extra rules ran on the grade's final layout from the clean checkout of ``b4ec26e`` in a run of their own
+(``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4``, own ``--out``, from a checkout of
+``ce23494``, whose configuration and layout are those of ``b4ec26e``; beside the release-bar run, the metal-only ECO's
+extra rules and CI)::
+
+    PASS  drc          3 of 3 items passed, 20387 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL incheon_qtr_four_lane_130_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is partial only because ``--only drc`` leaves the other checks out, which the whole run passes on the
+same layout. Every result database of the run holds no marker: the main deck's wells, front end and back end (722 to
+1,064 s each), extra group 0 (14,676 s), groups 1 to 3 (LU.a, LU.d, LU.d1; 1,672 to 1,825 s), the latch-up group
+LU.c and LU.c1 (19,975 s on one core) and group 5 (991 s). An earlier run on the layout of ``f6f8909`` (the same
+layout) had been stopped at a landing with its main decks and four groups finished; it gave no verdict.
 
 What we would try next
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 - The history RAM reads are the tightest paths (+0.311 ns). The RAM's clock-to-output takes 6.9 ns, so the margin
   comes from the clock alone: the RAM clock pins arrive 0.16 to 0.18 ns before their capture registers, and moving
@@ -339,6 +350,4 @@ What we would try next
 Open
 ----
 
-- The kit's extra DRC rules had not finished on the grade's layout at this landing (see above). They need a run of
-  their own of about 6 h, started first in a session.
 - Two mutants survive, as in release 1.1, both equivalent at the ports.

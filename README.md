@@ -15,10 +15,10 @@ Closed:
 - Every own check on that layout: utilization 52.55% (at most 55%), insertion and skew 2.348 / 0.343 ns (slow), 1.457 / 0.177 ns (typical), 0.976 / 0.103 ns (fast), each SRAM clock ahead of its capture registers, clock-path slew at most 0.256 ns against 0.5 ns over every clock pin in every mode and corner, the final footprint equal to the derivative's, idle power 6.70%, grid current, TopMetal2 with TM2.bR, the reset simulations, the loop latency at the lanes and the scan shift through all eight chains.
 - Budget by unit (review finding S2): every unit meets 7.692 ns from the first placement on; at sign-off the history RAM reads are tightest (+0.311 ns), then the loop unit (+0.367 ns). The loop unit's filter-to-rate paths, which fail by up to 0.329 ns on the derivative at 7.692 ns through an `sg13g2_nand4_1` with a 1.86 ns edge, keep +1.048 ns.
 - Reset root (review finding S1): a kept chain of four `sg13g2_buf_16` in place of the derivative's 15 slew buffers; shift-mode slack against 7.6 ns +1.112 ns at the clock gate enables and +2.361 ns at the recovery pins (the derivative: -0.130 ns).
+- The kit's extra DRC rules on the grade's layout from the clean checkout of `b4ec26e`, in a sign-off run of their own at `ce23494` (`signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4`): `PASS drc`, every rule group with no marker, 5 h 39 min, of which the latch-up group (LU.c, LU.c1) took 19,975 s on one core ([runs/release_1_2.rst](runs/release_1_2.rst)).
 - Port paths keep at least 1.108 ns (review finding S3). Views of the grade from `make views`, whose top-level read keeps every port within 0.141 ns of sign-off on the unsafe side.
 
 Open:
-- The kit's extra DRC rules on the grade's layout (`signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 4`) had not finished at this landing; they took 6 h on the derivative.
 - The derivative's two mutant survivors survive at the grade too (13 and 29, both equivalent at the ports); the bench is locked.
 - The released levels' ECO stage still reads the technology LEF's cut resistance, a tenth of sign-off's; only the grade's takes sign-off's.
 
