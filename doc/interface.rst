@@ -50,7 +50,7 @@ Bits       Field
 [55:32]    beacon power, unsigned, the window sum of prompt power (term 6)
 [58:56]    lane index
 [59]       window full: the sums span 64 code periods
-[60]       code lock
+[60]       code lock: the sum channel's prompt outweighs early and late
 [61]       carrier lock
 [62]       dropped: a word was dropped since the previous queued word
 [63]       reads 0
@@ -61,7 +61,7 @@ When a word meets a full queue and none leaves at that edge, it is dropped and `
 APB transfers
 -------------
 
-The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 24 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. A register access takes about 8 and a window access about 9, and a history read that meets the lane's history update up to about 17. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
+The slave follows APB3. Each transfer is carried to ``core_clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, so ``apb_pready`` stays low for several cycles. A transfer completes within 24 ``apb_pclk`` cycles of its access phase when both clocks run at their nominal periods. A register access takes about 8 and a window access about 9, and a history read that meets the lane's history update up to about 17 at 8.51 ns and 24 at 12.5 ns. ``apb_pclk`` may stop while no transfer is open and neither reset is low. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from ``apb_pclk`` flops.
 
 ``apb_pslverr`` is high, and the transfer has no effect, for:
 
@@ -80,12 +80,12 @@ Address     Name                  Type  Fields
 0x0000      ``ID``                RO    [31:24] 0x51, [23:16] 0x54, [15:8] version 0x01, [7:0] ``NUM_LANES``
 0x0004      ``LANE_EN``           RW    [NUM_LANES-1:0] lane enables
 0x0008      ``LOOP_CTRL``         RW    [0] carrier loop closed, [1] code loop closed, [11:8] ``DUMP_SHIFT``
-0x000C      ``LOOP_GAIN``         RW    [4:0] ``kp_c``, [12:8] ``ki_c``, [20:16] ``kp_k``, [28:24] ``ki_k``
+0x000C      ``LOOP_GAIN``         RW    [4:0] ``kp_c``, [12:8] ``ki_c`` (left shifts), [20:16] ``kp_k``, [28:24] ``ki_k`` (right shifts, 15 or more leaves the path out)
 0x0010      ``OFFSET_AB``         RW    [11:0] ``off_A``, [27:16] ``off_B``
 0x0014      ``OFFSET_CD``         RW    [11:0] ``off_C``, [27:16] ``off_D``
 0x0018      ``STATUS``            RO    [4:0] lane running, [12:8] lane busy, [19:16] output queue words
 0x001C      ``DROP_COUNT``        RC    [15:0] dropped words, saturating; a write clears it
-0x0020      ``LOOP_LATENCY``      RC    [7:0] largest, [15:8] last dump-to-rate latency; a write clears both
+0x0020      ``LOOP_LATENCY``      RC    [7:0] largest, [15:8] last dump-to-rate latency, a dump whose write-back is discarded counts too; a write clears both
 ==========  ====================  ====  ====================================================================
 
 Each lane n has five registers at 0x0100 + 0x20 * n:
@@ -95,9 +95,9 @@ Offset  Name                     Type  Fields
 ======  =======================  ====  ==========================================================
 0x00    ``CODE_LENGTH``          RW    [12:0] chips per period minus 1 (15 to 8191)
 0x04    ``CARRIER_RATE``         RW    [31:0] base carrier rate, phase step per sample
-0x08    ``CODE_RATE``            RW    [31:0] base code rate, below 2^17
-0x0C    ``CARRIER_RATE_NOW``     RO    [31:0] carrier rate in use
-0x10    ``CODE_RATE_NOW``        RO    [31:0] code rate in use
+0x08    ``CODE_RATE``            RW    [31:0] base code rate; software keeps it from 2^14 to below 2^17, and for 16 to 19 chips at most ``L * 2^19 / 80``
+0x0C    ``CARRIER_RATE_NOW``     RO    [31:0] carrier rate in use, or the last that loaded, while the lane is stopped
+0x10    ``CODE_RATE_NOW``        RO    [31:0] code rate in use, or the last that loaded, while the lane is stopped
 ======  =======================  ====  ==========================================================
 
 Fields not listed read 0 and ignore writes. RC registers clear on any write and report no error. Only the low ``NUM_LANES`` bits of ``LANE_EN``, ``STATUS`` lane fields and lanes exist.
@@ -109,7 +109,7 @@ Memory windows
 Address                          Type  Contents
 ===============================  ====  =============================================
 0x1000 + 0x400 * n, 256 words    RW    lane n's code RAM, word j holds chips 32j..32j+31, chip 32j in bit 0
-0x4000 + 0x800 * n, 512 words    RO    lane n's history RAM, word 8 * slot + term
+0x4000 + 0x800 * n, 512 words    RO    lane n's history RAM, word 8 * slot + j holds term j, and word 6 holds term 8 in [31:16]
 ===============================  ====  =============================================
 
 A window access to a disabled lane opens that lane's clock gate for the access and its capture cycle only. The RAMs are not cleared by either reset.
@@ -147,7 +147,7 @@ The minimum length of each reset is 8 ``core_clk`` cycles and 4 ``apb_pclk`` cyc
 Software sequence
 -----------------
 
-1. Write ``OFFSET_AB``, ``OFFSET_CD``, ``LOOP_GAIN`` and ``LOOP_CTRL``.
+1. Write ``OFFSET_AB``, ``OFFSET_CD``, ``LOOP_GAIN`` and ``LOOP_CTRL``: the offsets only while every lane is disabled, and ``LOOP_CTRL`` and ``LOOP_GAIN`` only while every lane is also idle (no busy bit in ``STATUS``).
 2. For each lane, write its code through the code window and set ``CODE_LENGTH``, ``CARRIER_RATE`` and ``CODE_RATE``.
 3. Set ``LANE_EN``. The lanes start within eight cycles and take samples from then on.
 4. Read angle words from ``ang_data``. ``STATUS``, ``DROP_COUNT`` and ``LOOP_LATENCY`` report on the tracking.

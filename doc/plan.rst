@@ -8,16 +8,16 @@ The block is built on IHP SG13G2 at 117.5 MHz (8.51 ns) at the slow corner (1.08
 Design parameters
 -----------------
 
-=================  =========  =====================================================
+=================  =========  ===============================================================================
 Parameter          Value      Meaning
-=================  =========  =====================================================
+=================  =========  ===============================================================================
 ``NUM_LANES``      3 or 4     correlator lanes, 3 to 5 allowed
 code length        16..8192   chips per code period, set per lane
-code rate          < 2^17     code NCO step, so at least four samples per chip
-code period        >= 80      samples per code period
+code rate          >= 2^14    code NCO step, below 2^17, so 4 to 32 samples per chip
+code period        >= 80      samples per code period, which also bounds the rate of a code of 16 to 19 chips
 window             64         code periods in each sliding-window sum
 queue depth        NUM_LANES  angle words held for the output
-=================  =========  =====================================================
+=================  =========  ===============================================================================
 
 ``NUM_LANES`` was set from the first synthesis, with the IHP slow library, no wire-load model and every register kept: 53,486 cells with three lanes, 67,760 with four and 82,526 with five (run record ``runs/first_synthesis.rst``). Three lanes come nearest the planned 32,000 cells, so the block tracks three beacons.
 
@@ -112,7 +112,7 @@ The loop unit scales each dump word to 16 bits: ``v = sat_16(dump >>> DUMP_SHIFT
 
 ``env(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 2) + (min(|a|, |b|) >> 3)``
 
-which is unsigned and below 45,057. With ``ip = v0 + v1 + v2 + v3`` and ``qp = v4 + v5 + v6 + v7`` (18 bits each), the eight terms of a dump are:
+which is unsigned and below 45,057. With ``ip = v0 + v1 + v2 + v3`` and ``qp = v4 + v5 + v6 + v7`` (18 bits each), the nine terms of a dump are:
 
 ====  ============================================  ===========
 Term  Value                                         Type
@@ -122,6 +122,7 @@ Term  Value                                         Type
 5     ``env(v10, v11)``, late                       unsigned 16
 6     ``(t0 + t1 + t2 + t3) >> 2``, prompt power    unsigned 16
 7     ``sat_16((|ip| - |qp|) >>> 2)``, lock term    signed 16
+8     ``(|ip| + |qp|) >> 3``, sum-channel prompt    unsigned 16
 ====  ============================================  ===========
 
 Discriminators and loop filters
@@ -132,17 +133,22 @@ Both discriminators use f = 10 and lie in [-1024, 1024]:
 - code: ``dk = div(t4 - t5, t4 + t5)``;
 - carrier: ``dc = div(sign(ip) * qp, |ip| + |qp|)``, with ``sign(0) = +1``.
 
-A discriminator is taken as 0 while its loop is open (``LOOP_CTRL``). Each lane keeps two 32-bit integrators, cleared when the lane starts. With the gains of ``LOOP_GAIN`` as left shifts of the sign-extended discriminator, modulo 2^32:
+A discriminator is taken as 0 while its loop is open (``LOOP_CTRL``). Each lane keeps two 32-bit integrators, cleared when the lane starts. The carrier gains of ``LOOP_GAIN`` are left shifts of the sign-extended discriminator, modulo 2^32:
 
-- ``int_c = int_c + (dc << ki_c)`` and ``carrier_rate = base_c + int_c + (dc << kp_c)``;
-- ``int_k = int_k + (dk << ki_k)`` and ``code_rate = clamp(base_k + int_k + (dk << kp_k), 0, 2^17 - 1)``.
+- ``int_c = int_c + (dc << ki_c)`` and ``carrier_rate = base_c + int_c + (dc << kp_c)``.
 
-The code rate's sum is taken over signed 32-bit values in 34 bits before the clamp, so a ``base_k`` of 2^31 or more counts as negative. ``base_c`` and ``base_k`` are the lane's ``CARRIER_RATE`` and ``CODE_RATE`` registers. A positive discriminator raises the rate.
+The code gains are right shifts. The code integrator counts in units of 2^-14 of the code rate and saturates. With ``g(k) = dk << (14 - k)`` for a gain k of 0 to 14 and ``g(k) = 0`` for 15 or more:
+
+- ``int_k = sat_32(int_k + g(ki_k))`` and ``code_rate = clamp(((base_k << 14) + int_k + g(kp_k)) >>> 14, 2^14, R_max)``.
+
+Each rate uses its integrator as updated by this dump. The code rate's sum is taken over signed values in 34 bits before the shift and the clamp. ``R_max = min(2^17 - 1, floor(L * 2^19 / 80))`` is 104,857, 111,411, 117,964 and 124,518 for 16 to 19 chips and 2^17 - 1 from 20 chips on, so no closed-loop code period is shorter than 80 samples. The floor of 2^14 keeps every lane ending its periods whatever its discriminator does, at most 2^18 samples apart. ``base_c`` and ``base_k`` are the lane's ``CARRIER_RATE`` and ``CODE_RATE`` registers. A positive discriminator raises the rate.
+
+The code discriminator gives about 2048 per chip of code error, so in a period of P samples the proportional path corrects ``P * 2^-(8 + kp_k)`` of the error. For ``2^(m-1) < P <= 2^m``, ``kp_k = m - 7`` corrects between a quarter and a half of it in each period, and ``ki_k = kp_k + 3`` adds an integrator an eighth as strong, which removes a steady rate error. The carrier discriminator gives about 6,400 per cycle of phase error, so the carrier's smallest gains (``kp_c = ki_c = 0``) correct about ``P * 2^-19.4`` of it in a period, under 0.4 up to 2^18 samples, and the loop stays stable at every period that the floor allows.
 
 Sliding-window sums
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane's history memory keeps the terms of its last 64 dumps, one 32-bit word per term (terms 0 to 6 zero-extended, term 7 sign-extended), dump n in slot ``n mod 64`` at word address ``8 * slot + term``. For dump n the loop unit updates eight 24-bit sums ``S_j = S_j + t_j(n) - t_j(n - 64)``, where ``t_j(n - 64)`` counts as 0 while n < 64, because the memory holds stale data until the window has filled once. The sums and n are cleared when the lane starts.
+Each lane's history memory keeps the terms of its last 64 dumps in eight 32-bit words a dump, dump n in slot ``n mod 64`` at word address ``8 * slot + j``. Word j holds term j (terms 0 to 6 zero-extended, term 7 sign-extended), and word 6 holds term 8 in its upper half. For dump n the loop unit updates nine 24-bit sums ``S_j = S_j + t_j(n) - t_j(n - 64)``, where ``t_j(n - 64)`` counts as 0 while n < 64, because the memory holds stale data until the window has filled once. The sums and n are cleared when the lane starts.
 
 Angle word
 ~~~~~~~~~~
@@ -150,7 +156,7 @@ Angle word
 With ``den = S0 + S1 + S2 + S3``, ``nx = (S0 + S3) - (S1 + S2)`` and ``ny = (S0 + S1) - (S2 + S3)``, the normalizer forms ``x = div(nx, den)`` and ``y = div(ny, den)`` with f = 11, so both lie in [-2048, 2048]. The word layout is in the interface description. Its flags are:
 
 - window full: n >= 63, so the sums span 64 dumps;
-- code lock: ``S4 + S5 > 2 * S6``;
+- code lock: ``32 * S8 > 3 * (S4 + S5)``, since the sum channel's prompt is about as strong as early and late together while the code is aligned, and about 0.6 times as strong with noise alone or a misaligned code;
 - carrier lock: ``2 * S7 > S6``, with S7 signed;
 - dropped: at least one word was dropped since the previous word that entered the queue.
 
@@ -190,7 +196,7 @@ write-back  D+22   a register at each end of the wire
 apply       D+23   the lane's rate registers load
 ==========  =====  =============================================
 
-The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. When every lane ends its period at one edge, the last of them has its rates at ``D + 23 + 11 * (NUM_LANES - 1)``, which is D+45 with three lanes, D+56 with four and D+67 with five. A code period of at least 80 samples therefore leaves each lane at most one dump in flight, and the queue never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load.
+The loop latency is therefore 23 cycles, within the specification's 24, and the new rates first step the NCOs at D+24. In general, an entry written at edge Q is taken at ``T = max(Q + 1, T_prev + 11)``, where ``T_prev`` is the previous entry's, and its rates load at T + 16. The back-stage queue holds ``NUM_LANES`` entries. When every lane ends its period at one edge, the last of them has its rates at ``D + 23 + 11 * (NUM_LANES - 1)``, which is D+45 with three lanes, D+56 with four and D+67 with five. A code period of at least 80 samples therefore leaves each lane at most one dump in flight, and the queue never overflows. ``LOOP_LATENCY`` reports the count from D to the edge at which the rates load, and a dump whose write-back is discarded counts too.
 
 Dump to angle word
 ~~~~~~~~~~~~~~~~~~
@@ -207,7 +213,7 @@ Every stage has a fixed latency and only the arbiter and the back-stage queue ca
 History memory traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane prefetches the eight old terms of its next slot into registers during the code period before they are needed, so the sums at G+5 never wait for the memory. After the loop unit hands over the terms of dump n at G+5, the lane writes them to slot ``n mod 64`` on port B in eight cycles, and then reads slot ``(n + 1) mod 64`` on port A in eight more. The read of every slot therefore comes before its next write, and with a code period of at least 80 cycles the prefetch has ended (at about G+26) before the next dump. APB reads of the history window use port A and wait while this update runs, so the two ports never address one word in the same cycle.
+Each lane prefetches the old terms of its next slot (eight words) into registers during the code period before they are needed, so the sums at G+5 never wait for the memory. After the loop unit hands over the terms of dump n at G+5, the lane writes them to slot ``n mod 64`` on port B in eight cycles, and then reads slot ``(n + 1) mod 64`` on port A in eight more. The read of every slot therefore comes before its next write, and with a code period of at least 80 cycles the prefetch has ended (at about G+26) before the next dump. APB reads of the history window use port A and wait while this update runs, so the two ports never address one word in the same cycle.
 
 Output queue
 ~~~~~~~~~~~~
@@ -217,9 +223,9 @@ The output queue holds ``NUM_LANES`` words and presents its head on ``ang_data``
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane starts when its ``LANE_EN`` bit is set and the lane is idle and not busy. It clears its NCO phases, accumulators, integrators, sliding sums, dump count and history slot, loads its rates from ``CARRIER_RATE`` and ``CODE_RATE``, and fetches code word 0, the last code word (for the late replica of chip 0) and word 1. It takes samples from the first valid one whose arrival edge comes after the fetch, at most eight cycles after the start. Software writes the lane's registers and code only while the lane is disabled, and ``OFFSET_AB``, ``OFFSET_CD``, ``LOOP_CTRL`` and ``LOOP_GAIN`` only while every lane is disabled. It keeps ``smp_valid`` low for 32 cycles after the write that enables lanes when it needs to know which sample is first.
+A lane starts when its ``LANE_EN`` bit is set and the lane is idle and not busy. It clears its NCO phases, accumulators, integrators, sliding sums, dump count and history slot, loads its rates from ``CARRIER_RATE`` and ``CODE_RATE``, and fetches code word 0, the last code word (for the late replica of chip 0) and word 1. It takes samples from the first valid one whose arrival edge comes after the fetch, at most eight cycles after the start. Software writes the lane's registers and code only while the lane is disabled, ``OFFSET_AB`` and ``OFFSET_CD`` only while every lane is disabled, and ``LOOP_CTRL`` and ``LOOP_GAIN`` only while every lane is also idle (no busy bit in ``STATUS``), because a dump in flight is scaled with the ``DUMP_SHIFT`` of the cycles at which its halves are read. It keeps ``smp_valid`` low for 32 cycles after the write that enables lanes when it needs to know which sample is first.
 
-Clearing ``LANE_EN`` stops the lane at the next edge and discards its partial period. A dump that was already requested is still served: its terms go into the history memory and the sums, its angle word is queued, and its rate write-back is discarded. The lane is busy from its dump request until the last of these steps, and a new enable takes effect only once it is idle, so a restarted lane never sees an old dump.
+Clearing ``LANE_EN`` stops the lane at the next edge and discards its partial period. A dump that was already requested is still served: its terms go into the history memory and the sums, its angle word is queued, and its rate write-back is discarded, also when it would load at the edge at which the lane stops. The lane is busy from its dump request until the later of G + 24, when the prefetch of its next slot has ended, and T + 16, the edge of its write-back. A new enable takes effect only once it is idle, so a restarted lane never sees an old dump.
 
 Clocking
 --------
@@ -234,7 +240,7 @@ shared          any lane is enabled, or a dump is in the loop unit or the normal
 output queue    a word enters or leaves the queue
 ==============  ======================================================================
 
-The register file and the bridge's core half stay on the ungated trunk. A lane's datapath also holds on its own enable, so a gate opened for a window access changes nothing else. The output queue has its own gate so that words waiting for ``ang_ready`` keep no other logic clocked. ``apb_pclk`` clocks only the APB half of the bridge.
+Either clock may run slower than its nominal period, with ``apb_pclk`` never faster than ``core_clk``. The register file and the bridge's core half stay on the ungated trunk. A lane's datapath also holds on its own enable, so a gate opened for a window access changes nothing else. The output queue has its own gate so that words waiting for ``ang_ready`` keep no other logic clocked. ``apb_pclk`` clocks only the APB half of the bridge.
 
 Insertion delay must stay under 2.7 ns and skew under 0.6 ns over every sink, the nine SRAM clock pins of three lanes included (one per code RAM, two per history RAM), at every corner. A RAM's clock pin must not arrive later than the clock of its capture registers, since the two-port read path has under 1 ns of slack.
 

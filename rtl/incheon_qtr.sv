@@ -202,10 +202,10 @@ module incheon_qtr #(
   logic [NUM_LANES*384-1:0] dump_words;
   logic [NUM_LANES-1:0]     dump_first;
   logic [NUM_LANES-1:0]     dump_full;
-  logic [NUM_LANES*128-1:0] old_terms;
+  logic [NUM_LANES*144-1:0] old_terms;
   logic [NUM_LANES-1:0]     dump_grant;
   logic [NUM_LANES-1:0]     hist_push;
-  logic [127:0]             hist_terms;
+  logic [143:0]             hist_terms;
   logic [NUM_LANES-1:0]     rate_push;
   logic [31:0]              rate_carrier;
   logic [31:0]              rate_code;
@@ -228,7 +228,7 @@ module incheon_qtr #(
       .dump_words       (dump_words[n*384 +: 384]),
       .dump_first       (dump_first[n]),
       .dump_full        (dump_full[n]),
-      .old_terms        (old_terms[n*128 +: 128]),
+      .old_terms        (old_terms[n*144 +: 144]),
       .dump_grant       (dump_grant[n]),
       .hist_push        (hist_push[n]),
       .hist_terms       (hist_terms),
@@ -253,7 +253,7 @@ module incheon_qtr #(
 
   logic         sums_valid;
   logic [2:0]   sums_lane;
-  logic [191:0] sums;
+  logic [215:0] sums;
   logic         sums_full;
 
   qtr_loop #(.NUM_LANES(NUM_LANES)) u_loop (
@@ -276,6 +276,7 @@ module incheon_qtr #(
     .gains          (gains),
     .carrier_base   (carrier_base),
     .code_base      (code_base),
+    .code_length    (code_length),
     .sums_valid     (sums_valid),
     .sums_lane      (sums_lane),
     .sums           (sums),

@@ -18,10 +18,10 @@ module qtr_lane #(
   output logic [383:0] dump_words,
   output logic         dump_first,
   output logic         dump_full,
-  output logic [127:0] old_terms,
+  output logic [143:0] old_terms,
   input  logic         dump_grant,
   input  logic         hist_push,
-  input  logic [127:0] hist_terms,
+  input  logic [143:0] hist_terms,
   input  logic         rate_push,
   input  logic [31:0]  rate_carrier,
   input  logic [31:0]  rate_code,
@@ -100,6 +100,7 @@ module qtr_lane #(
   logic [31:0] code_capture;
 
   logic [7:0][15:0] term_buffer;
+  logic [15:0]      prompt_buffer;    // term 8, the upper half of word 6
   logic             history_active;
   logic [4:0]       history_step;
   logic             history_shift;
@@ -107,6 +108,7 @@ module qtr_lane #(
   logic             history_write_enable;
   logic [8:0]       history_write_address;
   logic             history_write_sign;
+  logic             history_write_prompt;
   logic             history_read_enable;
   logic [8:0]       history_read_address;
   logic [31:0]      history_read_data;
@@ -355,7 +357,7 @@ module qtr_lane #(
     end else if (start) begin
       carrier_rate_now <= carrier_base;
       code_rate_now <= code_base;
-    end else if (rate_pending && running) begin
+    end else if (rate_pending && running && lane_enable) begin
       carrier_rate_now <= pushed_carrier;
       code_rate_now <= pushed_code;
     end
@@ -429,13 +431,25 @@ module qtr_lane #(
     end else if (start) begin
       term_buffer <= '0;
     end else if (hist_push) begin
-      term_buffer <= hist_terms;
+      term_buffer <= hist_terms[127:0];
     end else if (history_shift) begin
       term_buffer <= {history_shift_in, term_buffer[7:1]};
     end
   end
 
-  assign old_terms = term_buffer;
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_buffer <= '0;
+    end else if (start) begin
+      prompt_buffer <= '0;
+    end else if (hist_push) begin
+      prompt_buffer <= hist_terms[143:128];
+    end else if (history_active && history_step == 5'd16) begin
+      prompt_buffer <= count_wrapped ? history_capture[31:16] : 16'd0;
+    end
+  end
+
+  assign old_terms = {prompt_buffer, term_buffer};
 
   // HISTORY WRITE PORT
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -443,16 +457,20 @@ module qtr_lane #(
       history_write_enable <= 1'b0;
       history_write_address <= '0;
       history_write_sign <= 1'b0;
+      history_write_prompt <= 1'b0;
     end else if (hist_push) begin
       history_write_enable <= 1'b1;
       history_write_address <= {write_slot, 3'd0};
       history_write_sign <= 1'b0;
+      history_write_prompt <= 1'b0;
     end else if (history_active && history_step <= 5'd6) begin
       history_write_address[2:0] <= history_step[2:0] + 3'd1;
       history_write_sign <= (history_step == 5'd6) && term_buffer[1][15];
+      history_write_prompt <= (history_step == 5'd5);
     end else begin
       history_write_enable <= 1'b0;
       history_write_sign <= 1'b0;
+      history_write_prompt <= 1'b0;
     end
   end
 
@@ -481,7 +499,7 @@ module qtr_lane #(
     .read_data  (history_read_data),
     .write_en   (history_write_enable),
     .write_addr (history_write_address),
-    .write_data ({{16{history_write_sign}}, term_buffer[0]})
+    .write_data ({history_write_prompt ? prompt_buffer : {16{history_write_sign}}, term_buffer[0]})
   );
 
   always_ff @(posedge lane_clk or negedge rst_n) begin

@@ -9,11 +9,11 @@ module qtr_loop #(
   input  logic [NUM_LANES*384-1:0]  dump_words,
   input  logic [NUM_LANES-1:0]      dump_first,
   input  logic [NUM_LANES-1:0]      dump_full,
-  input  logic [NUM_LANES*128-1:0]  old_terms,
+  input  logic [NUM_LANES*144-1:0]  old_terms,
   output logic [NUM_LANES-1:0]      dump_grant,
 
   output logic [NUM_LANES-1:0]      hist_push,
-  output logic [127:0]              hist_terms,
+  output logic [143:0]              hist_terms,
 
   output logic [NUM_LANES-1:0]      rate_push,
   output logic [31:0]               rate_carrier,
@@ -25,10 +25,11 @@ module qtr_loop #(
   input  logic [19:0]               gains,
   input  logic [NUM_LANES*32-1:0]   carrier_base,
   input  logic [NUM_LANES*32-1:0]   code_base,
+  input  logic [NUM_LANES*13-1:0]   code_length,
 
   output logic                      sums_valid,
   output logic [2:0]                sums_lane,
-  output logic [191:0]              sums,
+  output logic [215:0]              sums,
   output logic                      sums_full,
 
   output logic                      latency_valid,
@@ -48,19 +49,21 @@ module qtr_loop #(
   // LANE VIEWS
 
   logic [31:0] lane_word     [NUM_LANES][12];
-  logic [15:0] lane_old_term [NUM_LANES][8];
+  logic [15:0] lane_old_term [NUM_LANES][9];
   logic [31:0] lane_carrier_base [NUM_LANES];
   logic [31:0] lane_code_base    [NUM_LANES];
+  logic [12:0] lane_code_length  [NUM_LANES];
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_view
     for (genvar word = 0; word < 12; word++) begin : g_word
       assign lane_word[lane][word] = dump_words[384*lane + 32*word +: 32];
     end
-    for (genvar term = 0; term < 8; term++) begin : g_term
-      assign lane_old_term[lane][term] = old_terms[128*lane + 16*term +: 16];
+    for (genvar term = 0; term < 9; term++) begin : g_term
+      assign lane_old_term[lane][term] = old_terms[144*lane + 16*term +: 16];
     end
     assign lane_carrier_base[lane] = carrier_base[32*lane +: 32];
     assign lane_code_base[lane]    = code_base[32*lane +: 32];
+    assign lane_code_length[lane]  = code_length[13*lane +: 13];
   end
 
   // ARBITER
@@ -256,15 +259,15 @@ module qtr_loop #(
 
   // OLD TERMS
 
-  logic [15:0] old_term [8];
+  logic [15:0] old_term [9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int term = 0; term < 8; term++) begin
+      for (int term = 0; term < 9; term++) begin
         old_term[term] <= '0;
       end
     end else begin
-      for (int term = 0; term < 8; term++) begin
+      for (int term = 0; term < 9; term++) begin
         old_term[term] <= lane_old_term[front_lane[3]][term];
       end
     end
@@ -274,13 +277,16 @@ module qtr_loop #(
 
   logic signed [18:0] lock_difference;
   logic signed [16:0] lock_scaled;
-  logic [15:0]        term        [8];
-  logic [23:0]        sum_store   [NUM_LANES][8];
-  logic [23:0]        current_sum [8];
-  logic [23:0]        updated_sum [8];
+  logic [18:0]        prompt_magnitude;
+  logic [15:0]        term        [9];
+  logic [23:0]        sum_store   [NUM_LANES][9];
+  logic [23:0]        current_sum [9];
+  logic [23:0]        updated_sum [9];
 
   assign lock_difference = signed'({1'b0, ip_magnitude}) - signed'({1'b0, qp_magnitude});
   assign lock_scaled     = 17'(lock_difference >>> 2);
+
+  assign prompt_magnitude = {1'b0, ip_magnitude} + {1'b0, qp_magnitude};
 
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
@@ -289,11 +295,12 @@ module qtr_loop #(
     end
     term[6] = 16'((power_partial + 18'(envelope_high[0])) >> 2);
     term[7] = (lock_scaled[16] != lock_scaled[15]) ? 16'h7fff : lock_scaled[15:0];
+    term[8] = prompt_magnitude[18:3];
   end
 
-  // Terms 0 to 6 are unsigned and term 7 is signed
+  // Term 7 is signed and the others unsigned
   always_comb begin
-    for (int term_index = 0; term_index < 8; term_index++) begin
+    for (int term_index = 0; term_index < 9; term_index++) begin
       logic [23:0] previous;
       logic [23:0] new_term;
       logic [23:0] expired_term;
@@ -313,14 +320,14 @@ module qtr_loop #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        for (int term_index = 0; term_index < 8; term_index++) begin
+        for (int term_index = 0; term_index < 9; term_index++) begin
           sum_store[lane][term_index] <= '0;
         end
       end
     end else if (front_valid[4]) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (front_lane[4] == LANE_BITS'(lane)) begin
-          for (int term_index = 0; term_index < 8; term_index++) begin
+          for (int term_index = 0; term_index < 9; term_index++) begin
             sum_store[lane][term_index] <= updated_sum[term_index];
           end
         end
@@ -332,7 +339,7 @@ module qtr_loop #(
   // sums are read straight from the store instead of a copy
   assign sums_lane = 3'(front_lane[4]);
 
-  for (genvar term_index = 0; term_index < 8; term_index++) begin : g_sums
+  for (genvar term_index = 0; term_index < 9; term_index++) begin : g_sums
     assign sums[24*term_index +: 24] = current_sum[term_index];
   end
 
@@ -349,7 +356,7 @@ module qtr_loop #(
       if (front_valid[4]) begin
         hist_push[front_lane[4]] <= 1'b1;
       end
-      for (int term_index = 0; term_index < 8; term_index++) begin
+      for (int term_index = 0; term_index < 9; term_index++) begin
         hist_terms[16*term_index +: 16] <= term[term_index];
       end
       sums_valid <= front_valid[4];
@@ -553,15 +560,23 @@ module qtr_loop #(
   end
 
   // One shift and sum serves four steps on successive edges: carrier integrator,
-  // code integrator, carrier rate and code rate
+  // code integrator, carrier rate and code rate. The code gains are right shifts,
+  // made as left shifts into the code integrator's fraction bits.
+  localparam int CODE_FRACTION = 14;
+
   logic               carrier_phase;
   logic               rate_phase;
   logic signed [11:0] filter_error;
   logic [4:0]         filter_shift;
+  logic               filter_open;
   logic [31:0]        filter_integrator;
-  logic [31:0]        filter_base;
+  logic signed [33:0] filter_base;
   logic [31:0]        shifted_error;
   logic signed [33:0] filter_sum;
+  logic [31:0]        saturated_sum;
+  logic signed [19:0] code_sum;
+  logic [16:0]        rate_ceiling;
+  logic [16:0]        lane_ceiling;
 
   assign carrier_phase = filter_valid[1] || filter_valid[3];
   assign rate_phase    = filter_valid[3] || filter_valid[4];
@@ -570,12 +585,15 @@ module qtr_loop #(
 
   always_comb begin
     filter_shift = ki_c;
+    filter_open  = 1'b0;
     if (filter_valid[2]) begin
-      filter_shift = ki_k;
+      filter_shift = 5'(CODE_FRACTION) - ki_k;
+      filter_open  = (ki_k > 5'(CODE_FRACTION));
     end else if (filter_valid[3]) begin
       filter_shift = kp_c;
     end else if (filter_valid[4]) begin
-      filter_shift = kp_k;
+      filter_shift = 5'(CODE_FRACTION) - kp_k;
+      filter_open  = (kp_k > 5'(CODE_FRACTION));
     end
   end
 
@@ -586,15 +604,51 @@ module qtr_loop #(
     end
   end
 
-  assign filter_base = !rate_phase ? 32'd0
-                     : carrier_phase ? lane_carrier_base[filter_lane] : lane_code_base[filter_lane];
+  always_comb begin
+    filter_base = '0;
+    if (filter_valid[3]) begin
+      filter_base = 34'(signed'(lane_carrier_base[filter_lane]));
+    end else if (filter_valid[4]) begin
+      filter_base = {lane_code_base[filter_lane][19:0], 14'd0};
+    end
+  end
 
-  assign shifted_error = 32'(filter_error) << filter_shift;
+  assign shifted_error = filter_open ? 32'd0 : 32'(filter_error) << filter_shift;
 
-  // The code rate is summed over signed values before its clamp, and the other
-  // three results keep their low 32 bits
-  assign filter_sum = 34'(signed'(filter_base)) + 34'(signed'(filter_integrator))
-                    + 34'(signed'(shifted_error));
+  // The code sums are taken over signed values before they saturate or clamp, and
+  // the carrier results keep their low 32 bits
+  assign filter_sum = filter_base + 34'(signed'(filter_integrator)) + 34'(signed'(shifted_error));
+
+  assign saturated_sum = (filter_sum[33:31] == 3'b000 || filter_sum[33:31] == 3'b111) ? filter_sum[31:0]
+                       : filter_sum[33] ? 32'h80000000 : 32'h7fffffff;
+
+  assign code_sum = filter_sum[33:14];
+
+  // Closed-loop code rate ceiling, so that no period is shorter than 80 samples
+  always_comb begin
+    case (lane_code_length[filter_lane])
+      13'd0:   rate_ceiling = 17'd6553;
+      13'd1:   rate_ceiling = 17'd13107;
+      13'd2:   rate_ceiling = 17'd19660;
+      13'd3:   rate_ceiling = 17'd26214;
+      13'd4:   rate_ceiling = 17'd32768;
+      13'd5:   rate_ceiling = 17'd39321;
+      13'd6:   rate_ceiling = 17'd45875;
+      13'd7:   rate_ceiling = 17'd52428;
+      13'd8:   rate_ceiling = 17'd58982;
+      13'd9:   rate_ceiling = 17'd65536;
+      13'd10:  rate_ceiling = 17'd72089;
+      13'd11:  rate_ceiling = 17'd78643;
+      13'd12:  rate_ceiling = 17'd85196;
+      13'd13:  rate_ceiling = 17'd91750;
+      13'd14:  rate_ceiling = 17'd98304;
+      13'd15:  rate_ceiling = 17'd104857;
+      13'd16:  rate_ceiling = 17'd111411;
+      13'd17:  rate_ceiling = 17'd117964;
+      13'd18:  rate_ceiling = 17'd124518;
+      default: rate_ceiling = 17'd131071;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -602,6 +656,7 @@ module qtr_loop #(
         carrier_integrator[lane] <= '0;
         code_integrator[lane]    <= '0;
       end
+      lane_ceiling <= '0;
     end else begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (filter_lane == LANE_BITS'(lane)) begin
@@ -609,9 +664,12 @@ module qtr_loop #(
             carrier_integrator[lane] <= filter_sum[31:0];
           end
           if (filter_valid[2]) begin
-            code_integrator[lane] <= filter_sum[31:0];
+            code_integrator[lane] <= saturated_sum;
           end
         end
+      end
+      if (filter_valid[1]) begin
+        lane_ceiling <= rate_ceiling;
       end
     end
   end
@@ -631,12 +689,12 @@ module qtr_loop #(
       end
       if (filter_valid[4]) begin
         rate_push[filter_lane] <= 1'b1;
-        if (filter_sum < 0) begin
-          rate_code <= 32'd0;
-        end else if (filter_sum > 34'sd131071) begin
-          rate_code <= 32'd131071;
+        if (code_sum < 20'sd16384) begin
+          rate_code <= 32'd16384;
+        end else if (code_sum > signed'({3'b0, lane_ceiling})) begin
+          rate_code <= 32'(lane_ceiling);
         end else begin
-          rate_code <= 32'(filter_sum);
+          rate_code <= 32'(code_sum[16:0]);
         end
         // The rates load three edges after this one
         latency <= cycle_count + 8'd3 - filter_stamp;

@@ -8,7 +8,7 @@ module qtr_normalizer #(
 
   input  logic         sums_valid,
   input  logic [2:0]   sums_lane,
-  input  logic [191:0] sums,
+  input  logic [215:0] sums,
   input  logic         sums_full,
 
   output logic         ang_valid,
@@ -27,9 +27,9 @@ module qtr_normalizer #(
 
   // NUMERATORS AND FLAGS
 
-  logic [23:0] sum [8];
+  logic [23:0] sum [9];
 
-  for (genvar term = 0; term < 8; term++) begin : g_sum
+  for (genvar term = 0; term < 9; term++) begin : g_sum
     assign sum[term] = sums[24*term +: 24];
   end
 
@@ -48,6 +48,8 @@ module qtr_normalizer #(
   logic        denominator_zero;
   logic        code_lock;
   logic        carrier_lock;
+  logic [24:0] side_sum;
+  logic [26:0] side_weighted;
 
   assign x_plus  = {1'b0, sum[0]} + {1'b0, sum[3]};
   assign x_minus = {1'b0, sum[1]} + {1'b0, sum[2]};
@@ -71,7 +73,11 @@ module qtr_normalizer #(
   assign y_full           = (sum_zero[0] & sum_zero[1]) ^ (sum_zero[2] & sum_zero[3]);
   assign denominator_zero = &sum_zero;
 
-  assign code_lock    = ({1'b0, sum[4]} + {1'b0, sum[5]}) > {sum[6], 1'b0};
+  // Noise alone gives the sum channel's prompt about 0.6 times the early and late
+  // envelopes together, an aligned code about 1.0, so the threshold sits at 0.75
+  assign side_sum      = {1'b0, sum[4]} + {1'b0, sum[5]};
+  assign side_weighted = {1'b0, side_sum, 1'b0} + {2'b0, side_sum};
+  assign code_lock     = {sum[8], 5'd0} > {2'b0, side_weighted};
   assign carrier_lock = !sum[7][23] && ({sum[7][22:0], 1'b0} > sum[6]);
 
   // DIVISION UNITS
