@@ -56,7 +56,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each must stay low for at least 8 ``core_clk`` cycles and 4 ``apb_pclk`` cycles, with both clocks running. The core reset's assertion is synchronized too, so it takes effect at the third ``core_clk`` edge.
 
-Inside the block each reset passes a synchronizer on its own clock. The core reset then drives every ``core_clk`` flop through a buffer tree that the flow builds by location, with at most eight loads a buffer (1,177 buffers in 11 levels on the layout of commit ``ad5a15f``). Its root is the synchronizer's scan bypass multiplexer, and its paths are timed as recovery and removal checks in both modes. The APB reset reaches only the 88 ``apb_pclk`` flops. The chip's own reset network needs no balancing against these trees, since both resets are asynchronous at the pins.
+Inside the block each reset passes a synchronizer on its own clock. The core reset then drives every ``core_clk`` flop through a buffer tree that the flow builds by location, with at most eight loads a buffer (1,177 buffers in 11 levels on the layout of commit ``ad5a15f``). Its root is the synchronizer's scan bypass multiplexer, and its paths are timed as recovery and removal checks in both modes. The APB reset reaches only the 88 ``apb_pclk`` flops. In functional mode the chip's own reset network needs no balancing against these trees, since both resets are asynchronous at the pins.
+
+In scan shift the bypass multiplexers pass each reset straight to the clear pins of its flops, so a release close to a shift edge could leave part of a chain shifted and part not. The tester must therefore release each reset no earlier than a rising edge of its own clock, counted like the port budgets from the mean clock arrival at the registers. Sign-off times this as a removal check at every clear pin that the reset reaches.
 
 Test
 ----
@@ -143,10 +145,10 @@ Model contents
 ~~~~~~~~~~~~~~
 
 * Every data input has a setup and a hold arc, and every output a clock-to-output arc, on its interface clock, in both modes.
-* ``core_rst_n`` and ``apb_presetn`` have a setup arc only, because their hold check is false.
+* ``core_rst_n`` and ``apb_presetn`` have a setup arc only in ``func``, because their hold check is false there. In ``shift`` each also has a hold arc on its own clock for its removal checks, and one on the other clock, because the model leaves out the hold false paths between the clocks.
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are held by case analysis in each mode (low in ``func``, high in ``shift``).
 * ``apb_paddr[1:0]`` have no arcs because no logic reads them, and ``ang_data[63]`` is marked as a constant 0.
-* Path exceptions with ``-to`` are left out of the model. In both modes these are only the bounds on the crossings between ``core_clk`` and ``apb_pclk`` inside the block, so no port arc changes.
+* Path exceptions with ``-to`` are left out of the model. In both modes these are only the bounds on the crossings between ``core_clk`` and ``apb_pclk`` inside the block, so no port arc changes but the resets' hold arcs on the other clock in ``shift``.
 * The delays are late, with the 5% derate in them. Every cell and net of a clock-to-output path carries the same derate, so the early delay is the late one times 0.95/1.05. At the top, give the instance ``set_timing_derate -late -cell_delay 1.0`` and ``-early -cell_delay 0.904762``.
 
 Constraints that stand alone

@@ -71,7 +71,7 @@ reason = "each domain's synchronized reset reaches the other domain only through
 scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "apb_presetn"]
-reason = "scan mode bypasses the reset synchronizers and the tester holds both resets inactive while it shifts"
+reason = "scan mode bypasses the reset synchronizers; the tester releases each reset no earlier than a rising edge of its own clock, which the removal checks at every clear pin time"
 
 # STRUCTURE
 [[allow]]

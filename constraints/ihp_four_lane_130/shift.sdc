@@ -45,13 +45,16 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # RESETS
 # The tester drives both resets asynchronously, past the bypassed synchronizers, and each also reaches the other
-# clock's level synchronizer. They get a zero delay on their own clock and a wire bound like a crossing, as in
+# clock's level synchronizer. Their late delay is zero on their own clock, with a wire bound like a crossing, as in
 # functional mode; a 10 ns budget on the core clock would be held against the 7.6 ns bound into the APB clock.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports apb_presetn]
+set_input_delay {*}$core_outside -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside -max 0.0 [get_ports apb_presetn]
 set_max_delay 7.6 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
-# A synchronizer takes the edge at any phase, so a hold check on the raw reset has no meaning.
-set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+# The bypassed resets clear every chain flop directly, so their removal checks stay timed from an early delay of
+# zero, and the tester must release each reset no earlier than a rising edge of its clock. The early delay can't
+# exceed the late one, which the layout tool would then swap with it.
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports apb_presetn]
 
 # CLOCK CROSSINGS
 # No chain crosses the clocks, so only the functional handshake and reset levels reach the other clock, through
