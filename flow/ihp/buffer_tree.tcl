@@ -84,3 +84,63 @@ proc keep_buffer_tree {net} {
     keep_buffer_tree $below
   }
 }
+
+# The root net, from the synchronizer's bypass multiplexer at the west edge to the tree's top buffers, is left to
+# repair above, which made it a chain of 10 to 15 slew buffers (2.1 to 2.6 ns) and left the shift-mode reset paths
+# with little slack against their bound. It becomes a planned chain of strong repeaters along the route from the
+# multiplexer to the top buffers' centre, one for every pitch or part of it, the last at that centre, and the chain
+# is kept from repair like the tree below it.
+proc reset_root_chain {mux_name pitch_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} { error "reset root: no instance $mux_name" }
+  set root [[$mux findITerm X] getNet]
+  set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {![llength $loads]} { error "reset root: [$root getName] has no loads" }
+  foreach iterm $loads {
+    if {![[$iterm getInst] isDoNotTouch]} { error "reset root: load [[$iterm getInst] getName] is not a kept tree buffer" }
+  }
+  set box [$mux getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs [lmap iterm $loads { set b [[$iterm getInst] getBBox]; expr {([$b xMin] + [$b xMax]) / 2} }]
+  set ys [lmap iterm $loads { set b [[$iterm getInst] getBBox]; expr {([$b yMin] + [$b yMax]) / 2} }]
+  set x1 [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y1 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($pitch_um * $dbu))))}]
+  # The repeaters follow the route that the wire takes, along x first and then along y
+  set net $root
+  set kept {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0)))}]
+    }
+    set repeater [odb::dbInst_create $block $master core_reset_root_$index]
+    set next [odb::dbNet_create $block core_reset_root_net_$index]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $next
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend kept $repeater $net
+    set net $next
+  }
+  # A kept buffer refuses a new connection, so each top buffer is released for the move and kept again
+  foreach iterm $loads {
+    set top [$iterm getInst]
+    $top setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $top setDoNotTouch 1
+  }
+  foreach object [concat $kept $net] { $object setDoNotTouch 1 }
+  puts [format "Reset root: %d x %s over %.0f um from %s to the centre of %d top buffers" $count $master_name \
+    [expr {$length / double($dbu)}] $mux_name [llength $loads]]
+}

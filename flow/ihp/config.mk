@@ -56,6 +56,11 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/global_place.tcl
+
+# The root of the core reset tree, from the synchronizer's bypass multiplexer to the tree's top buffers, is a kept
+# chain of strong repeaters, one for each 330 um of its route or part of it
+export QTR_RESET_REPEATER = sg13g2_buf_16
+export QTR_RESET_REPEATER_PITCH = 330
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_place.tcl
 export TNS_END_PERCENT = 100
 

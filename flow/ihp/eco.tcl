@@ -39,11 +39,8 @@ proc read_parasitics {out} {
   file delete $out/nominal.spef
 }
 
-# A configuration may give the cut layers the resistance that sign-off's extraction uses, where the technology LEF
-# holds about a tenth of it
-if {[info exists ::env(QTR_ECO_CUT_RESISTANCE)]} {
-  foreach {layer ohms} $::env(QTR_ECO_CUT_RESISTANCE) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-}
+# The cut layers take sign-off's resistance, where the technology LEF holds about a tenth of it
+foreach {layer ohms} $::env(QTR_ECO_CUT_RESISTANCE) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 define_process_corner -ext_model_index 0 X
 read_parasitics $out
 set_timing_derate -early 0.95

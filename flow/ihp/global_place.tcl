@@ -23,3 +23,7 @@ source $hooks/spares.tcl
 # central cross, which made the reset net a chain of 60 buffers and sent the clock trunks along the cross.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# CORE RESET ROOT
+reset_root_chain u_core_reset.u_bypass_reset $::env(QTR_RESET_REPEATER_PITCH) $::env(QTR_RESET_REPEATER)
+global_connect

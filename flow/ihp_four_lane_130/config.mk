@@ -13,12 +13,6 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ihp_four_lane_130/func.sdc
 # ECO stage kept 0.38 ns more setup slack with it, with 6 tracks of global routing overflow against 35.
 export QTR_CROSS_WIDTH = 478
 
-# CORE RESET ROOT
-# The released hooks, then the root of the core reset tree as a kept chain of strong repeaters about 330 um apart
+# PORT BUFFERS
+# The released hooks, then kept port buffers and a scan_mode tree
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ihp_four_lane_130/global_place.tcl
-export QTR_RESET_REPEATER = sg13g2_buf_16
-export QTR_RESET_REPEATER_PITCH = 330
-
-# ECO
-# The ECO's extraction takes sign-off's resistance for each cut layer, in ohms, in place of the technology LEF's
-export QTR_ECO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
