@@ -65,7 +65,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=long_period,lost_beacon",
+      "+test=code_lock,stopping_edge"
     ]
   },
   "spec": "doc/plan.rst",
