@@ -293,6 +293,7 @@ area           3,285,600 um2       3,175,500 um2
 - The lane regions hold each lane in its quadrant during global placement and are then released, so the clock, reset and scan-enable buffers can stand near their loads. The central channel between the regions is about 250 um wide and holds the loop unit, the front end and the register file's logic.
 - The south-east quadrant, where a fourth lane would sit, holds no unit. It keeps the outline's room for a fourth lane and the spare cells placed there. Holding the normalizer, the output queue and the loop unit's back stage there made global routing 3.5% longer and its crowded area larger, because their busiest nets end at the loop unit's front stage and in every lane (run record ``runs/free_corner_trial.rst``).
 - The five clock gates are fixed at the die centre. The tree is built with a skew bound, and the core reset and scan enable trees are built by location with at most eight loads per buffer.
+- The core reset root, from the synchronizer's bypass multiplexer at the west edge to the reset tree's top buffers, is a kept chain of ``sg13g2_buf_16``, one for each 330 um of its route or part of it (three in release 1.0, four with four lanes), built after global placement. Left to repair, it became a chain of 10 to 15 slew buffers (2.1 to 2.6 ns), and the shift-mode path from ``core_rst_n`` to the shared clock gate's enable kept only 0.04 ns against its 8.5 ns bound, since no stage of the flow times that mode.
 
 The block is flat, with no hardened partitions, so flat timing is the signed-off timing.
 
@@ -337,7 +338,7 @@ The run record of the metal-only ECO gives the demonstration, a buffer of two sp
 ECO stage
 ---------
 
-``make final`` runs an ECO stage on the routed database before the finish stage. It extracts the routing with the platform's rules and reads the SPEF at each corner with sign-off's capacitance factors (1.12 slow, 0.88 fast), with 5% derates. It then repairs slew and capacitance, setup and hold. The earlier stages keep 0.9 ns of setup margin, 0.1 ns of hold margin and 30% of capacitance margin because they work from estimates. The ECO works from the extraction, so it keeps only what remains between its timer and sign-off's:
+``make final`` runs an ECO stage on the routed database before the finish stage. It extracts the routing with the platform's rules, with sign-off's resistance for the cut layers (``QTR_ECO_CUT_RESISTANCE``: Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) where the technology LEF holds about a tenth of it, and reads the SPEF at each corner with sign-off's capacitance factors (1.12 slow, 0.88 fast), with 5% derates. It then repairs slew and capacitance, setup and hold. The earlier stages keep 0.9 ns of setup margin, 0.1 ns of hold margin and 30% of capacitance margin because they work from estimates. The ECO works from the extraction, so it keeps only what remains between its timer and sign-off's:
 
 ==============  ========
 Margin          Value
@@ -348,7 +349,7 @@ slew            5%
 capacitance     5%
 ==============  ========
 
-On the layout of commit ``87624d7`` the ECO's worst slacks came within 17 ps (setup) and 5 ps (hold) of sign-off's, so these margins hold about three times that difference.
+On the layout of commit ``87624d7`` the ECO's worst slacks came within 17 ps (setup) and 5 ps (hold) of sign-off's, so these margins hold about three times that difference. On the layouts after the loop unit's changes the ECO's functional setup slack read 0.03 ns (release 1.0) and 0.10 ns (four lanes) more than sign-off's at the slow corner, and 0.08 ns less on the speed grade.
 
 Each timing repair runs only while its worst slack is under its margin, because hold repair also pads endpoints that already meet it. The fill cells are removed first, and the changed cells are legalized while every other cell is locked. Only the nets of added, resized or moved cells lose their wires, and an incremental global route and a detailed route wire them again, followed by antenna repair when needed and new fill cells. When repair changes no cell, the stage skips rerouting and the routed database goes to the finish stage as it is, with its wires untouched. The stage takes the place of the flow's fill step, since metal fill is left to chip integration.
 
@@ -429,14 +430,14 @@ Floorplan and trees
 ~~~~~~~~~~~~~~~~~~~
 
 - The cross between the lane regions is the 478 um that the density rule gives for four lanes (``QTR_CROSS_WIDTH = 478``). In the derivative's clock trial it cost 0.060 ns of skew against the 250 um cross (0.403 against 0.343 ns, within the 0.6 ns limit), and the derivative's ECO stage kept 0.38 ns more setup slack with it and 6 tracks of global routing overflow against 35. Each lane's mixer stays with its accumulators in its own region.
-- The core reset root, from the synchronizer's bypass multiplexer at the west edge to the tree's top buffers, is a kept chain of four ``sg13g2_buf_16`` about 290 um apart (one for each 330 um or part of it over the 1,145 um route), built after global placement and kept from repair with the tree below it. The derivative's repair had made the same stretch a chain of 15 slew buffers (2.6 ns), which left its shift-mode reset paths 0.13 ns short of the 7.6 ns bound.
-- ``scan_mode`` and ``scan_en`` are held constant in functional mode and reach across the die. Each port drives a kept ``sg13g2_buf_16``, since repair had sized the scan mode buffer down and both nets read up to 1.23 ns of slew at the slow corner against the 1.0 ns limit.
+- The core reset root is the kept chain of every level (four ``sg13g2_buf_16`` here). The derivative's repair had made the same stretch a chain of 15 slew buffers (2.6 ns), which left its shift-mode reset paths 0.13 ns short of the 7.6 ns bound.
+- ``scan_mode`` and ``scan_en`` are held constant in functional mode and reach across the die. Each port drives a kept ``sg13g2_buf_16``, since repair had sized the scan mode buffer down and both nets read up to 1.23 ns of slew at the slow corner against the 1.0 ns limit. The eight ``scan_mode`` loads, at the four RAM corners, the west edge and the north edge, then hang on a kept tree by location, two to an ``sg13g2_buf_8``, because with the one buffer the wire alone gave 1.51 ns of slew at the APB reset's bypass multiplexer.
 - Utilization is reported against 52% and may rise by the cells that timing needs, to at most 55%.
 
 ECO stage
 ~~~~~~~~~
 
-The ECO stage is the release's, with one change for the grade only: before extraction it gives the cut layers sign-off's resistance (``QTR_ECO_CUT_RESISTANCE``: Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm), where the technology LEF holds about a tenth of it. Its slew and setup figures then follow sign-off's more closely. The released levels keep their ECO stage as it was signed off.
+The ECO stage is the release's, with its margins and sign-off's cut resistance.
 
 RTL freeze
 ----------
