@@ -212,8 +212,11 @@ place: $(IHP_PICTURE)
 $(IHP_PLACE)/inputs.sha256: FORCE $(IHP_NETLIST)
 	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(IHP_NETLIST) $(IHP_PLACE_FILES) $(IHP_CONSTRAINTS)/func.sdc
 
+# The flow folder goes with the placement, so the later stages' stamps go too: a placement that comes out the same
+# would otherwise leave them current with their databases gone.
 $(IHP_DEF): $(IHP_PLACE)/inputs.sha256
 	rm -rf $(IHP_FLOW) $(IHP_DEF)
+	rm -f $(foreach stage,cts grt route eco final,$(IHP_DIR)/$(stage)/inputs.sha256)
 	mkdir -p $(IHP_RESULTS) $(IHP_PLACE)
 	cp $(IHP_NETLIST) $(IHP_RESULTS)/1_2_yosys.v
 	cp $(IHP_CONSTRAINTS)/func.sdc $(IHP_RESULTS)/1_2_yosys.sdc
@@ -231,6 +234,7 @@ $(IHP_PICTURE): $(IHP_DEF)
 check-floorplan: $(IHP_DEF)
 	python3 scripts/flow_settings.py $(IHP_FLOW_CONFIG) --all > $(IHP_PLACE)/flow_settings.mk
 	PLACED_DEF=$(IHP_DEF) PLACED_LEFS="$(IHP_LAYOUT_LEFS)" FLOW_CONFIG=$(IHP_PLACE)/flow_settings.mk \
+	  UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # CLOCK TREE

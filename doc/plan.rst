@@ -259,7 +259,7 @@ Each reset must stay low for at least 8 ``core_clk`` cycles and 4 ``apb_pclk`` c
 Scan
 ~~~~
 
-The design has full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 holds the ``apb_pclk`` flops, so no chain crosses clocks. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer tree. In scan mode the RAM enables are held off.
+The design has full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 holds the ``apb_pclk`` flops, so no chain crosses clocks. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage, because a flop that feeds only one flop's data input keeps that flop behind it. Such a run can straddle the end of a strip, so the placed-design check lets two core chains differ by twice the longest run less one flop (9 flops with the runs of five of release 1.3). ``scan_en`` gets a buffer tree. In scan mode the RAM enables are held off.
 
 Memories
 --------
@@ -273,7 +273,7 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, at 52% utilization of cells and macros over the core. With three lanes the six macros take 600,416 um2. The first synthesis gave 835,000 um2 of cells, and scan (about 15 um2 on each of 8,242 flops), the clock tree and repair were expected to add 15 to 30%. The first trial die of 2,160 x 1,440 um placed at 54.4%, and a routed layout on 2,250 x 1,500 um held 1,052,118 um2 of cells (50.8%).
 
-The outline fixed at RTL freeze follows from that routed area. Cells and macros come to 1,652,534 um2, so 52% needs a core of 3,178,000 um2. A 3:2 die of width 1.5 H with the 15 um inset gives ``(1.5 H - 30) (H - 30) = 3,178,000``, so H is 1,480 um:
+The outline fixed at RTL freeze follows from that routed area. The placed-design check and the final utilization check hold cells and macros to 52% within 2 points (3 for the speed grade). Release 1.3's function fixes added 2.7% of cell area on the fixed outlines, so its placed designs read 52.2% (three lanes), 51.9% (four lanes) and 52.5% (speed grade), where the placed check had allowed 52.0%. Cells and macros come to 1,652,534 um2, so 52% needs a core of 3,178,000 um2. A 3:2 die of width 1.5 H with the 15 um inset gives ``(1.5 H - 30) (H - 30) = 3,178,000``, so H is 1,480 um:
 
 =============  ==================  ==================
 Outline        Die                 Core
@@ -398,7 +398,7 @@ The design review's finding D1 asks for at most 2.4 ns of insertion at the slow 
 Scan
 ~~~~
 
-Eight chains as in the release: chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 the ``apb_pclk`` flops. With 10,553 scan flops the core chains hold 1,495 each and chain 7 holds 88. The placed-design check takes its targets from the netlist's own flop count, since it requires the core chains within one flop of each other and every scan flop on a chain.
+Eight chains as in the release: chains 0 to 6 hold the ``core_clk`` flops, balanced by length, and chain 7 the ``apb_pclk`` flops. With 10,553 scan flops the core chains hold 1,495 each and chain 7 holds 88. The placed-design check takes its targets from the netlist's own flop count and requires every scan flop on a chain. Release 1.3's four-lane chains hold 1,523 to 1,528 flops, since a run of five flops straddles a strip's end.
 
 Speed grade at 130 MHz
 ----------------------

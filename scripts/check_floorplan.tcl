@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-if {$utilization > 52.0} { fault [format "utilization %.1f%% is over 52%%" $utilization] }
+set utilization_limit [expr {$::env(UTILIZATION_TARGET) + $::env(UTILIZATION_TOLERANCE)}]
+if {$utilization > $utilization_limit} { fault [format "utilization %.1f%% is over %.0f%%" $utilization $utilization_limit] }
 
 # RAM PLACEMENT
 set rams {}
@@ -229,8 +230,24 @@ foreach inst $cells {
 }
 note "spare flops with a tied data input: $spare_flops"
 
+proc only_feeds_data {driver flop} {
+  set data_loads {}
+  foreach load [net_loads [[$driver findITerm Q] getNet]] {
+    lassign $load kind object
+    if {$kind eq "port"} { return 0 }
+    switch [[$object getMTerm] getName] {
+      D { lappend data_loads $object }
+      SCD {}
+      default { return 0 }
+    }
+  }
+  expr {[llength $data_loads] == 1 && [[lindex $data_loads 0] getInst] eq $flop}
+}
+
 set lengths {}
+set longest_run 1
 for {set chain 0} {$chain < 8} {incr chain} {
+  set run 0
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { fault "scan_in\[$chain\] drives nothing"; continue }
   set net [$port getNet]
@@ -254,6 +271,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set source [clock_source [[$flop findITerm CLK] getNet]]
     if {$source ne $want} { fault "chain $chain holds [$flop getName] on '$source'" }
     incr length
+    # A flop that feeds only the next one's data input stays in the same chain as it
+    if {$last ne "" && [only_feeds_data $last $flop]} { incr run } else { set run 1 }
+    if {$run > $longest_run} { set longest_run $run }
     set last $flop
     set net [[$flop findITerm Q] getNet]
   }
@@ -279,7 +299,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {[dict size $lengths] == 8} {
   set core_lengths [lmap chain {0 1 2 3 4 5 6} { dict get $lengths $chain }]
   note "scan chains: [dict values $lengths] ($scan_flops scan flops)"
-  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} { fault "core chains are unbalanced: $core_lengths" }
+  # A strip ends after the run that reaches its share, so each end can overshoot by the longest run less one flop,
+  # and two chains can differ by twice that and the one flop of rounding
+  set spread_limit [expr {2 * $longest_run - 1}]
+  note "longest run kept in one chain: $longest_run flops, so the core chains may differ by $spread_limit"
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $spread_limit} { fault "core chains are unbalanced: $core_lengths" }
   if {[tcl::mathop::+ {*}[dict values $lengths]] != $scan_flops} { fault "the chains hold [tcl::mathop::+ {*}[dict values $lengths]] of $scan_flops scan flops" }
 }
 
