@@ -1,7 +1,7 @@
 Incheon-QTR integration notes
 =============================
 
-These notes are for the chip integrator. The block is a flat hard macro on IHP SG13G2. Release 1.0 has three correlator lanes and six SRAMs, and the four-lane derivative has four lanes and eight SRAMs with the same ports, clocks and resets. Its function, ports and registers are in the specification and the interface description. The sections below describe release 1.0, and the last section gives the derivative's figures beside the release's.
+These notes are for the chip integrator. The block is a flat hard macro on IHP SG13G2. Release 1.0 has three correlator lanes and six SRAMs, and the four-lane derivative has four lanes and eight SRAMs with the same ports, clocks and resets. Its function, ports and registers are in the specification and the interface description. The sections below describe release 1.0, and the last sections give the derivative's and the speed grade's figures beside the release's. Release 1.3 lays every level out again for the function fixes of the loop unit, normalizer and lane, with the same outline, pins, supplies, modes, chains and views, and with the shift-mode reset rule below. Its sign-off figures are in the run record of release 1.3, and the figures in these notes name the earlier layouts that they were measured on.
 
 Outline and pins
 ----------------

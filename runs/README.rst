@@ -406,3 +406,43 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0, main decks and every extra rule group
      - 
      - ``release_1_2.rst``
+   * - release 1.3, first layouts of the new RTL, ``--only slack,electrical`` and more (grade: electrical failed on ``scan_mode``)
+     - ``a675dc1``
+     - routed, sign-off timing
+     - +0.041 / +0.070 / +0.293
+     - 0 / 0 / 0
+     - +0.066 / +0.017 / +0.056
+     - 8 / 43 / 15 tracks
+     - 0 (router)
+     - 
+     - ``release_1_3.rst``
+   * - release 1.3, three lanes, whole sign-off with ``--record``
+     - ``6a62b95``
+     - sign-off
+     - +0.373
+     - 0
+     - +0.055
+     - 8 tracks
+     - 0
+     - 1,093,626 cells
+     - ``release_1_3.rst``
+   * - release 1.3, four lanes, whole sign-off with ``--record``
+     - ``6a62b95``
+     - sign-off
+     - +0.298
+     - 0
+     - +0.025
+     - 43 tracks
+     - 0
+     - 1,418,531 cells
+     - ``release_1_3.rst``
+   * - release 1.3, speed grade, whole sign-off with ``--record``
+     - ``6a62b95``
+     - sign-off
+     - +0.310
+     - 0
+     - +0.051
+     - 15 tracks
+     - 0
+     - 1,423,869 cells
+     - ``release_1_3.rst``
