@@ -26,7 +26,7 @@ Closed:
 - Shift-mode removal from both reset ports is timed on every level: on the layout of `245a1cd` it was not timed at all (8,218 clear pins), and sign-off now reads at least +1.129 / +0.434 / +0.442 ns at the slow corner and +0.412 / +0.132 / +0.134 ns at the fast corner.
 - The released levels' ECO stage takes sign-off's cut resistance (an open item of release 1.2).
 - Hand-off views of every level from `make views` on the new layouts and sign-off runs (every level and both references; the top-level reads at every mode and corner keep each port within the bound of 2% of the core period above sign-off, 0.170 ns at 8.51 ns and 0.154 ns at 7.692 ns).
-- CI (`.ci/run` on a clean checkout, empty HOME) passed on `678e582`, the last commit that changes a build input (21 min, beside the sign-off runs).
+- CI (`.ci/run` on a clean checkout, empty HOME) passed on `678e582`, the last commit that changes a build input (21 min, beside the sign-off runs), and on `96dc1b6`, which adds the record (20 min); the commits after it change only the README.
 
 Open:
 - The kit's extra DRC rules were not run on the new layouts (3.5 to 6 hours each); every earlier layout passed them, and the main decks pass on every new one.
