@@ -46,7 +46,7 @@ Data flow
 
 A sample enters on the west edge, is offset-corrected in ``qtr_frontend`` and reaches every lane on a registered 48-bit quadrant bus plus the 14-bit sum channel. Each lane (``qtr_lane``) mixes the quadrants and the sum channel with its carrier NCO, multiplies them by its early, prompt and late code chips and accumulates twelve coherent sums. At the end of each code period the lane copies them into dump registers and raises a dump request.
 
-``qtr_loop`` serves one dump every two cycles. Its front stage reads the dump, forms six envelopes and eight noncoherent terms, updates the lane's sliding-window sums and hands the terms to the lane for its history memory. Its back stage computes the code and carrier discriminators through an iterative divider, runs the lane's two loop filters and writes the new NCO rates back into the lane. ``qtr_normalizer`` divides the sliding sums into X and Y and queues a 64-bit word for the valid/ready output. ``qtr_regfile`` holds the control registers on ``core_clk`` and ``qtr_apb_bridge`` carries APB transfers over from ``apb_pclk``. A register access takes two ``core_clk`` cycles in the register file: the decode is registered first, and the read multiplexer, whose sources include every lane's rates from across the die, has the second cycle to itself.
+``qtr_loop`` serves one dump every two cycles. Its front stage reads the dump, forms six envelopes and nine noncoherent terms, updates the lane's sliding-window sums and hands the terms to the lane for its history memory. Its back stage computes the code and carrier discriminators through an iterative divider, runs the lane's two loop filters and writes the new NCO rates back into the lane. ``qtr_normalizer`` divides the sliding sums into X and Y and queues a 64-bit word for the valid/ready output. ``qtr_regfile`` holds the control registers on ``core_clk`` and ``qtr_apb_bridge`` carries APB transfers over from ``apb_pclk``. A register access takes two ``core_clk`` cycles in the register file: the decode is registered first, and the read multiplexer, whose sources include every lane's rates from across the die, has the second cycle to itself.
 
 Arithmetic
 ----------
@@ -447,3 +447,4 @@ The RTL is frozen at commit ``e6a5b4c`` (the register file's registered window d
 Changes since the freeze:
 
 - The register read takes two cycles (see the units above). The sign-off of the frozen outline missed setup by 0.425 ns at the slow corner on the one-cycle read, from the bridge's address through the decode and a 24-way multiplexer into the read data register.
+- The code loop, the code-lock rule and the rate load changed for failing tests: the code loop's gains are right shifts into a saturating integrator with 14 fraction bits; the closed-loop code rate is held between 2^14 and min(2^17 - 1, floor(L * 2^19 / 80)); term 8, the sum channel's prompt, sets code lock as 32 * S8 > 3 * (S4 + S5); and a lane loads its rates only while it is enabled. The bench's long_period, lost_beacon, code_lock and stopping_edge tests failed on the RTL before these changes (a code rate far from its base on a long code, a lane above its ceiling or below the floor, code lock on noise alone, a write-back to a stopped lane) and pass on it.
