@@ -5,6 +5,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 THREADS ?= 8
+# Threads of the sign-off runs. A layout repeats exactly only at a fixed THREADS, while sign-off's figures do not
+# depend on its thread count, so the two may differ.
+SIGNOFF_THREADS ?= $(THREADS)
 BUILD := build
 
 # A stage depends on a stamp that holds the hash of its inputs and is rewritten only when that hash changes, so a
@@ -553,17 +556,17 @@ doc/images/$(IHP_NAME).png: $(IHP_FINAL)/incheon_qtr.png
 # SIGN-OFF
 # A whole run takes tens of minutes and much memory, so it stays out of CI
 signoff-run: $(IHP_FINAL)/incheon_qtr.png
-	signoff run $(IHP_SIGNOFF) -j $(THREADS)
+	signoff run $(IHP_SIGNOFF) -j $(SIGNOFF_THREADS)
 
 signoff-reference: $(SKY130_NETLIST)
-	signoff run $(SKY130_SIGNOFF) -j $(THREADS)
+	signoff run $(SKY130_SIGNOFF) -j $(SIGNOFF_THREADS)
 
 # One level's IHP layout and its sky130 reference from the committed files, then the checks of the targets that the
 # sign-off command does not measure. Every step runs, and any failure fails the target.
 signoff-level: $(IHP_FINAL)/incheon_qtr.png $(if $(SKY130_NAME),$(SKY130_NETLIST))
 	status=0; \
-	signoff run $(IHP_SIGNOFF) -j $(THREADS) || status=1; \
-	$(if $(SKY130_NAME),signoff run $(SKY130_SIGNOFF) -j $(THREADS) || status=1;) \
+	signoff run $(IHP_SIGNOFF) -j $(SIGNOFF_THREADS) || status=1; \
+	$(if $(SKY130_NAME),signoff run $(SKY130_SIGNOFF) -j $(SIGNOFF_THREADS) || status=1;) \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
