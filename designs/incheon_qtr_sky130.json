@@ -62,7 +62,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=extremes",
+      "+test=extremes,code_gain_off,code_saturation",
       "+test=long_period,lost_beacon",
       "+test=code_lock,stopping_edge"
     ]
