@@ -29,7 +29,7 @@ The static drop was judged with a TopMetal2 strap of each net every 150 um from 
 Layout checks
 -------------
 
-The sign-off of the release layout passes the kit's main DRC decks, LVS against the database, the antenna check and the routing rules, with the two kinds of SRAM as the kit's black boxes. The kit's extra rules, which the sign-off leaves out of a release of this size, passed in a sign-off run of their own on the same layout with no marker. That run takes 3 h 39 min on this die, most of it in the latch-up rule LU.c on one core, so a chip-level run of the extra rules over the merged GDS can take much longer. On the four-lane derivative's layout the extra rules passed too, with no marker, in 6 h 1 min, of which LU.c took 20,932 s on one core.
+The sign-off of the release layout passes the kit's main DRC decks, LVS against the database, the antenna check and the routing rules, with the two kinds of SRAM as the kit's black boxes. The kit's extra rules, which the sign-off leaves out of a release of this size, passed in a sign-off run of their own on the same layout with no marker. That run takes 3 h 39 min on this die, most of it in the latch-up rule LU.c on one core, so a chip-level run of the extra rules over the merged GDS can take much longer. On the four-lane derivative's layout the extra rules passed too, with no marker, in 6 h 1 min, of which LU.c took 20,932 s on one core. On release 1.3's layouts the extra rules passed with no marker on release 1.0's (3 h 7 min) and on the speed grade's (4 h 35 min); the derivative's new layout has not had them run.
 
 Clocks and timing
 -----------------

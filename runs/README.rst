@@ -446,3 +446,23 @@ One row per run that decided something. Figures are from the run's own reports. 
      - 0
      - 1,423,869 cells
      - ``release_1_3.rst``
+   * - release 1.3, three lanes and four lanes, clean checkout, ``make signoff`` commands (grade: the same, +0.310, hold +0.051)
+     - ``dd94a0f``
+     - sign-off
+     - +0.373 / +0.298
+     - 0 / 0
+     - +0.055 / +0.025
+     - 8 / 43 tracks
+     - 0 / 0
+     - 1,093,626 / 1,418,531 cells
+     - ``release_1_3.rst``
+   * - release 1.3, the kit's extra DRC rules, three lanes (grade: the same, 0 markers)
+     - ``8676192``
+     - sign-off, ``--only drc``
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 
+     - ``release_1_3.rst``

@@ -3,8 +3,9 @@ Release 1.3
 
 Release 1.3 mends four faults of the shared RTL and one of the shift-mode constraints, and lays out every level
 again: release 1.0 (three lanes), the four-lane derivative and the speed grade at 130 MHz, with both sky130
-references synthesized again. The RTL, model and bench are those of commit ``6a62b95``, and the layouts are the ones
-that the flow files of ``ce0db9e`` build.
+references synthesized again. The RTL and model are those of commit ``6a62b95``, the bench is that of ``dd94a0f``
+(``6a62b95`` with two tests for the code loop's limits), and the layouts are the ones that the flow files of
+``ce0db9e`` build.
 
 Faults and mends
 ----------------
@@ -65,6 +66,42 @@ worst removal, fast (ns)                   not timed          +0.117            
 
 The worst removal is at the APB reset synchronizer in every column. The speed grade's sign-off reads +0.442 ns
 (slow) and +0.134 ns (fast), also there.
+
+Code loop limits in the bench
+-----------------------------
+
+The first sign-off of release 1.3 left three points of the code loop unreached, and each has a test now, in the
+extremes run of every design description (``+test=extremes,code_gain_off,code_saturation``, still twelve runs):
+
+- ``code_gain_off`` holds every lane's beacon half a chip ahead, so the code discriminator stays near +1024, and runs
+  ``LOOP_GAIN`` with both code paths out (``kp_k`` 15, ``ki_k`` 31), with the integrator out (``ki_k`` 15) and with
+  the proportional path out (``kp_k`` 24). The integrator must stay 0 and the rate at its base, the rate must rise
+  with the integrator at 0, and the rate must equal the base plus the integrator shifted right by 14.
+- ``code_saturation`` runs ``ki_k`` 0 with the proportional path out. Lane 0 (18 chips, base 110,000, beacon half a
+  chip ahead) climbs to its ceiling of 117,964 by dump 11 or 12 and must stay there, and its integrator saturates at
+  ``7fffffff``. Lane 1 (20 chips, base 131,071, beacon half a chip behind) falls to the floor of 16,384, and its
+  integrator saturates at ``80000000``. The run goes on for two dumps past both limits.
+
+In both tests the beacon's code steps at the rate that the model has scheduled for its lane, so that the code offset
+holds; every angle word and ``CODE_RATE_NOW`` read is still compared with the model. Each check failed on a changed
+copy of the RTL in the simulator (8.51 ns, three lanes), and passes on the RTL at three and four lanes and at 8.51,
+12.5 and 7.692 ns:
+
+=====================================================  ===============  ===========================================
+Changed RTL                                            Test             First failure
+=====================================================  ===============  ===========================================
+the gain cut-off ignored                               code_gain_off    angle word of lane 0 differs at edge 690
+only the ``kp_k`` cut-off ignored                      code_gain_off    ``CODE_RATE_NOW`` 4000, expected 15f90
+saturation removed                                     code_saturation  lane 0 wraps to the floor (edge 13,651)
+only the negative limit removed                        code_saturation  lane 1 wraps to 1ffff (edge 33,320)
+the 18-chip ceiling at 117,963                         code_saturation  ``CODE_RATE_NOW`` 1cccb, expected 1cccc
+=====================================================  ===============  ===========================================
+
+Sign-off's coverage rose from 98.4% to 98.5% of lines and from 95.9% to 96.6% of branches at three and four lanes
+(``--only lock,design,bench,coverage`` runs at ``dd94a0f``). What stays unreached is the APB bridge's branch for
+``apb_pready`` outside an access phase, which an APB3 master never produces, and the rate ceiling's entries for
+``CODE_LENGTH`` 1 to 14 (2 to 15 chips), below the register's range of 15 to 8191. The first record of this release said that only
+lengths below 16 chips were missed, but the 18-chip entry was missed too; it is reached now.
 
 Layouts
 -------
@@ -152,8 +189,91 @@ clock-path slew, final footprint                                                
 =======================================================================  ============================  ============================  ===================================
 
 Release 1.0's clock insertion at the slow corner rose from 2.118 ns to 2.563 ns, inside the 2.7 ns limit: its
-trunk to the clock gates reads 0.87 to 1.37 ns and the lanes' subtrees 1.58 ns. We have not looked further into the
-cause.
+trunk to the clock gates reads 0.87 to 1.37 ns and the lanes' subtrees 1.58 ns.
+
+Clock insertion at three lanes
+------------------------------
+
+The rise is in the root chain, the three buffers on the trunk of about 800 um from the ``core_clk`` port on the west
+edge to the clock gates at the die's centre. On the layout of ``245a1cd`` the tree builder sized them as three
+``sg13g2_buf_16``; on the new layout, at the same places, as an ``sg13g2_buf_4`` and two ``sg13g2_buf_2``. The
+weaker edge also slows the clock gates. The subtrees below the gates, the leaf buffers, the wires and the SRAM clock
+pins each move by less than 0.1 ns, and the SRAM clocks stay the earliest sinks, ahead of their capture registers.
+
+We traced every sink of both final layouts with the same estimated parasitics (functional mode, slow corner):
+
+====================================  ====================  ===========================  ==============
+Segment (ns)                          ``245a1cd``           release 1.3                  change
+====================================  ====================  ===========================  ==============
+port wire to the first root buffer    0.105                 0.094                        -0.011
+root chain cells                      0.441 (3 x buf_16)    0.793 (buf_4, buf_2, buf_2)  +0.352
+root chain wires                      0.075                 0.063                        -0.012
+lane clock gate cell                  0.164                 0.221                        +0.057
+SRAM clock pins (nine)                1.977 to 2.176        2.327 to 2.498               +0.32 to +0.35
+insertion / skew                      2.279 / 0.302         2.653 / 0.326                +0.374
+====================================  ====================  ===========================  ==============
+
+The tree step's own log already shows the later arrivals (latency 1,602 to 1,888 ps before, 1,927 to 2,157 ps now),
+so the sizing was chosen there, before routing and the ECO stage. The only change that reaches that step is the new
+netlist and its placement (8,286 core_clk sinks before, 8,458 now); the placement stage at 4 threads gives the same
+placed DEF as at 8, byte for byte, so the thread count is not a cause either. Rebuilding the tree on the new placed
+layout without the kept reset root chain gave a weak root again, and on the old placed layout a strong one, so the
+reset chain is not the cause; the shift-mode constraints and the ECO stage's cut resistance act after the tree. The
+tree builder's root sizing follows its timing estimate, and its log does not say why it chose differently here.
+
+Resizing the three root buffers to ``sg13g2_buf_16`` on the new layout, in a timing session alone (placement
+legality not checked), gave 2.306 / 0.326 ns, so the tree step's root buffer, or a resize after it, would take back
+0.35 ns. We have not built that layout, since 2.563 ns meets the limit and a new layout needs a new sign-off.
+Clean checkout
+--------------
+
+A clean checkout of ``dd94a0f``, with an empty ``build/`` and an empty HOME, rebuilt every level with ``THREADS=4``
+(the layouts' thread count) and ran sign-off at 8 threads. Its final DEF and netlist equal those of the whole runs
+above byte for byte at every level, and its GDS equal them apart from the dates that the writer stamps on the
+library and each structure (``scripts/gds_compare.py``, which fails on a copy with one coordinate changed).
+
+====================  ==============================  ===============================  =================================
+Level                 Whole run                       Reference                        Power runs and own checks
+====================  ==============================  ===============================  =================================
+release 1.0           ``SIGNOFF PASS``, 30 passed     ``SIGNOFF OPEN``, 8 passed       every check passed: 53.45%,
+                                                                                       2.563 / 0.343 ns, idle 7.06%
+four-lane derivative  ``SIGNOFF PASS``, 30 passed     ``SIGNOFF OPEN``, 8 passed       every check passed: 53.39%,
+                                                                                       2.436 / 0.237 ns, idle 6.75%
+speed grade           ``SIGNOFF PASS``, 30 passed     none                             every check passed: 53.52%,
+                                                                                       2.265 / 0.374 ns, idle 6.56%,
+                                                                                       clock-path slew 0.254 ns,
+                                                                                       footprint equal
+====================  ==============================  ===============================  =================================
+
+The references are open only on their 22 rows that need a layout or a final netlist. A whole run took 38 to 59
+minutes at 8 threads beside the runs of the extra rules, and a level with its reference, power runs and checks 1 h
+12 min to 2 h 0 min.
+
+Every figure that the record compares equals that of the whole runs with ``--record``. The only figures that moved
+are coverage, with the bench's two new tests (98.51% of lines and 96.58% of branches at each level), and the
+simulation time.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran in sign-off runs of their own, with ``--only drc`` and their own ``--out``, on the final
+layouts of the build folder of the whole runs above, whose GDS equals the clean checkout's apart from its dates:
+
+====================  =============================================  ===========  ==================================
+Level                 Verdict                                        Time         Longest groups
+====================  =============================================  ===========  ==================================
+release 1.0           ``PASS drc``, 3 of 3 items, no marker          3 h 7 min    latch-up (LU.c, LU.c1) 3 h 7 min,
+                                                                                  group 0 2 h 11 min
+speed grade           ``PASS drc``, 3 of 3 items, no marker          4 h 35 min   latch-up 4 h 35 min, group 0
+                                                                                  3 h 14 min
+four-lane derivative  not run: stopped after 63 minutes for memory
+====================  =============================================  ===========  ==================================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11216 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Runs
 ----
@@ -222,19 +342,60 @@ Runs
      - 21 min
      - passed (beside the sign-off runs)
 
+   * - ``.ci/run``, clean checkout, empty HOME
+     - ``dd94a0f``
+     - 31 min
+     - passed (beside the runs below)
+   * - ``signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 3``, own ``--out``
+     - ``8676192``, layout of ``ce0db9e``
+     - 3 h 7 min
+     - ``PASS drc`` (3 of 3 items), no marker in any rule group
+   * - ``signoff run signoff/incheon_qtr_four_lane_130_extra_rules.toml --only drc -j 3``, own ``--out``
+     - ``8676192``, layout of ``ce0db9e``
+     - 4 h 35 min
+     - ``PASS drc`` (3 of 3 items), no marker in any rule group
+   * - ``signoff run signoff/incheon_qtr_four_lane_extra_rules.toml --only drc -j 3``, own ``--out``
+     - ``8676192``, layout of ``ce0db9e``
+     - stopped after 63 min
+     - stopped for memory, beside the other two and the clean-checkout run
+   * - ``make signoff THREADS=4 SIGNOFF_THREADS=8``, clean checkout, empty ``build/`` and HOME
+     - ``61c1455``
+     - stopped after 47 min
+     - the kernel stopped release 1.0's whole run for want of memory, beside the three runs above
+   * - ``make signoff THREADS=4 SIGNOFF_THREADS=8``, clean checkout, empty ``build/`` and HOME, release 1.0
+     - ``dd94a0f``
+     - 2 h 0 min
+     - ``SIGNOFF PASS incheon_qtr`` (30 passed, the record among them), ``SIGNOFF OPEN incheon_qtr_sky130`` (8
+       passed, open only on its 22 no-layout rows), every own check passed
+   * - ``make LEVEL=four_lane signoff-level THREADS=4 SIGNOFF_THREADS=8``, the same checkout
+     - ``dd94a0f``
+     - 1 h 29 min
+     - ``SIGNOFF PASS incheon_qtr_four_lane`` (30 passed), ``SIGNOFF OPEN incheon_qtr_sky130_four_lane`` (8
+       passed, open only on its 22 no-layout rows), every own check passed
+   * - ``make LEVEL=four_lane_130 signoff-level THREADS=4 SIGNOFF_THREADS=8``, the same checkout
+     - ``dd94a0f``
+     - 1 h 12 min, beside the derivative's level
+     - ``SIGNOFF PASS incheon_qtr_four_lane_130`` (30 passed), every own check passed
+
 The first whole run of release 1.0 did not finish: the kernel stopped it for want of memory while the kit's extra
 DRC rules ran on all three new layouts beside it. Those three runs were stopped too, since they take 3.5 to 6 hours
 and could not end within this change. The whole run was started again alone.
 
+The same happened again in this change's first clean-checkout run, with all three runs of the extra rules beside
+it. The derivative's run of the extra rules was then stopped, and the clean checkout started again at ``dd94a0f``
+with the two others beside it. Release 1.0's whole run in the clean checkout took 59 minutes at 8 threads beside them,
+so after release 1.0 the derivative's and the grade's levels ran as ``make LEVEL=four_lane signoff-level`` and
+``make LEVEL=four_lane_130 signoff-level`` (the commands that ``make signoff`` runs), the grade's starting once the
+derivative's whole run had ended.
+
 Not run
 -------
 
-- The kit's extra DRC rules on the new layouts. Each earlier layout passed them, and the main decks pass on every new
-  one.
-- A clean-checkout ``make signoff``. The layouts, whole runs and own checks above ran on one build folder, from the
-  commits named.
-- The bench does not reach a code gain of 15 or more, a saturated code integrator, or the rate ceiling's entries for
-  code lengths below 16 chips, which lie outside the specification's range. Coverage fell from 100% of lines and
-  99.8% of branches to 98.4% and 95.9% for these points. For one or two chips the ceiling lies below the floor, and
-  the RTL then gives the floor while the model gives the ceiling. No run checks it, since the lengths are outside
-  the range.
+- The kit's extra DRC rules on the four-lane derivative's new layout, stopped for memory. Its earlier layout passed
+  them, and the main decks pass on the new one.
+- ``make views`` in the clean checkout. The views of the first sign-off come from the same layouts.
+- The stronger clock root of release 1.0 was tried only in a timing session, not built.
+- The bench does not reach the rate ceiling's entries for code lengths of 2 to 15 chips, which the register's range
+  of 16 to 8192 chips excludes. For one or two chips the ceiling lies below the floor, and the RTL then gives the
+  floor while the model gives the ceiling. No run checks it. ``code_saturation`` leaves lanes 2 and 3 idle, and the
+  new tests step each beacon at the rate that the model schedules for its lane.

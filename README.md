@@ -8,7 +8,7 @@ The picture is the three-lane layout of release 1.3 (`make doc/images/incheon_qt
 
 ## Release 1.3
 
-Release 1.3 is commit `678e582`, the last that changes a build input; the commits after it change only documents and records. Its figures come from the RTL, model and bench of `6a62b95` and the layouts that the flow files of `ce0db9e` build, which the later commits leave as they are (they change documents, pictures, the placed-design check and a Makefile stamp rule). It mends four faults of the shared RTL and one of the shift-mode constraints at every level (specification, sections "Discriminators and loop filters", "Angle word" and "Lane enable and disable"; integration notes, "Resets"):
+Release 1.3 is commit `dd94a0f`, the last that changes a build input; the commits after it change only documents, records and a GDS comparison script. Its RTL and model are those of `6a62b95`, its bench that of `dd94a0f` (two tests for the code loop's limits), and its layouts those that the flow files of `ce0db9e` build. It mends four faults of the shared RTL and one of the shift-mode constraints at every level (specification, sections "Discriminators and loop filters", "Angle word" and "Lane enable and disable"; integration notes, "Resets"):
 
 - the code loop's gains are right shifts into a code integrator with 14 fraction bits, and the specification says how to choose them for a period, so the closed loop is stable at every period that it allows (it lost lock above about 256 samples);
 - the closed-loop code rate is bounded to 2^14 and to `min(2^17 - 1, floor(L * 2^19 / 80))`, so no lane stops when its beacon is lost and no period is shorter than 80 samples;
@@ -18,22 +18,27 @@ Release 1.3 is commit `678e582`, the last that changes a build input; the commit
 
 Every level was laid out again with the same outline, pins, macros and grid. The flow now gives every level the kept reset root chain and the ECO stage's sign-off cut resistance that were the grade's alone, and gives the grade a kept tree under its `scan_mode` port buffer. Record: [runs/release_1_3.rst](runs/release_1_3.rst).
 
+A clean checkout of `dd94a0f` (empty `build/` and HOME, `THREADS=4`, sign-off at 8 threads) ran the commands of `make signoff` for every level (release 1.0 by `make signoff`, then `make LEVEL=four_lane signoff-level` and `make LEVEL=four_lane_130 signoff-level`, the grade's beside the derivative's reference run and checks): `SIGNOFF PASS` at all three levels (30 passed each, the record among them), both references open only on their 22 no-layout rows (8 passed each), and every power run and own check passed, with the same figures (about 4 hours at 8 threads, beside the runs of the extra rules). Its final DEF and netlist equal those of the layouts whose whole runs wrote the figures below, byte for byte, and its GDS equal them apart from the writer's dates (`scripts/gds_compare.py`). Every recorded figure came out the same, so the figures below stand; coverage alone moved, with the new tests.
+
 Closed:
-- `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (29 passed each, in whole runs with `--record`, which write the figures rather than compare them): setup +0.373 / +0.298 / +0.310 ns (func, slow), +1.013 / +1.054 / +1.336 ns (shift, slow), hold +0.055 / +0.025 / +0.051 ns (fast), DRC 0, LVS, static drop 0.071% / 0.088% / 0.078%, power 81.2 / 107.1 / 111.2 mW.
-- The references `incheon_qtr_sky130` and `incheon_qtr_sky130_four_lane`: `SIGNOFF OPEN`, 7 passed each, open only on their 22 rows that need a layout or a final netlist (whole runs with `--record`); lock, design, size, bench, coverage, mutants and the goals pass, and the bench passes on each synthesized netlist.
-- Every own check on the three layouts (utilization 53.45% / 53.39% / 53.52% against 52% within 2 points (3 for the grade), insertion and skew at the slow corner 2.563 / 0.343, 2.436 / 0.237 and 2.265 / 0.374 ns, idle power 7.06% / 6.75% / 6.56%, grid current, TopMetal2, the reset simulations on the RTL and the final netlist, the loop latency at the lanes and the scan shift through all eight chains; for the grade also clock-path slew at most 0.254 ns and the final footprint equal to the derivative's).
-- The four faults each have a bench test that fails on the RTL of `245a1cd` and passes now (`long_period`, `lost_beacon`, `code_lock`, `stopping_edge`, run as two of the bench's twelve runs), and every earlier run passes with its checks kept, at three and four lanes and at all three periods. Coverage 98.4% of lines and 95.9% of branches, mutants 96.7% / 93.3% / 93.3% (control 100%).
+- `SIGNOFF PASS incheon_qtr`, `SIGNOFF PASS incheon_qtr_four_lane` and `SIGNOFF PASS incheon_qtr_four_lane_130` (29 passed each, in whole runs with `--record`, which write the figures rather than compare them, and 30 passed each in the clean checkout, where the record compares them): setup +0.373 / +0.298 / +0.310 ns (func, slow), +1.013 / +1.054 / +1.336 ns (shift, slow), hold +0.055 / +0.025 / +0.051 ns (fast), DRC 0, LVS, static drop 0.071% / 0.088% / 0.078%, power 81.2 / 107.1 / 111.2 mW.
+- The references `incheon_qtr_sky130` and `incheon_qtr_sky130_four_lane`: `SIGNOFF OPEN`, open only on their 22 rows that need a layout or a final netlist (7 passed each with `--record`, 8 in the clean checkout with the record compared); lock, design, size, bench, coverage, mutants and the goals pass, and the bench passes on each synthesized netlist.
+- Every own check on the three layouts (utilization 53.45% / 53.39% / 53.52% against 52% within 2 points (3 for the grade), insertion and skew at the slow corner 2.563 / 0.343, 2.436 / 0.237 and 2.265 / 0.374 ns, idle power 7.06% / 6.75% / 6.56%, grid current, TopMetal2, the reset simulations on the RTL and the final netlist, the loop latency at the lanes and the scan shift through all eight chains; for the grade also clock-path slew at most 0.254 ns and the final footprint equal to the derivative's), first on the build of the whole runs and again in the clean checkout.
+- The kit's extra DRC rules on release 1.0's new layout (`PASS drc`, no marker in any rule group, 3 h 7 min) and on the speed grade's (`PASS drc`, no marker, 4 h 35 min), in sign-off runs of their own.
+- The four faults each have a bench test that fails on the RTL of `245a1cd` and passes now (`long_period`, `lost_beacon`, `code_lock`, `stopping_edge`, run as two of the bench's twelve runs), and every earlier run passes with its checks kept, at three and four lanes and at all three periods. Mutants 96.7% / 93.3% / 93.3% (control 100%).
+- The code loop's limits are tested (`code_gain_off` and `code_saturation`, in the extremes run): a code gain of 15 or more leaves its path out, both code integrators saturate, and an 18-chip lane holds its rate ceiling of 117,964, each compared with the model and each seen to fail on a changed RTL. Coverage rose to 98.5% of lines and 96.6% of branches; what stays unreached is an APB bridge branch that an APB3 master never produces and the rate ceiling's entries for code lengths below the register's range.
 - Shift-mode removal from both reset ports is timed on every level: on the layout of `245a1cd` it was not timed at all (8,218 clear pins), and sign-off now reads at least +1.129 / +0.434 / +0.442 ns at the slow corner and +0.412 / +0.132 / +0.134 ns at the fast corner.
+- The cause of release 1.0's higher clock insertion (2.118 ns before, 2.563 ns now, limit 2.7 ns): the tree builder sized the three root buffers between the `core_clk` pin and the clock gates as an `sg13g2_buf_4` and two `sg13g2_buf_2`, where the earlier layout had three `sg13g2_buf_16`, which adds 0.35 ns before the gates; the subtrees below them are unchanged within 0.1 ns.
 - The released levels' ECO stage takes sign-off's cut resistance (an open item of release 1.2).
-- Hand-off views of every level from `make views` on the new layouts and sign-off runs (every level and both references; the top-level reads at every mode and corner keep each port within the bound of 2% of the core period above sign-off, 0.170 ns at 8.51 ns and 0.154 ns at 7.692 ns).
-- CI (`.ci/run` on a clean checkout, empty HOME) passed on `678e582`, the last commit that changes a build input (21 min, beside the sign-off runs), and on `96dc1b6`, which adds the record (20 min); the commits after it change only the README.
+- Hand-off views of every level from `make views` on the new layouts and sign-off runs (every level and both references; the top-level reads at every mode and corner keep each port within the bound of 2% of the core period above sign-off, 0.170 ns at 8.51 ns and 0.154 ns at 7.692 ns). The views are written one corner a session, so that the fast model keeps the fast clock-to-output delays.
+- CI (`.ci/run` on a clean checkout, empty HOME) passed on `dd94a0f` (31 min, beside the sign-off runs) and on `0b80513` (20 min), which adds the GDS comparison script; the commits after it change only documents and records.
 
 Open:
-- The kit's extra DRC rules were not run on the new layouts (3.5 to 6 hours each); every earlier layout passed them, and the main decks pass on every new one.
-- No clean-checkout `make signoff` was run for release 1.3: every figure above comes from one build folder, at the commits named.
-- The bench does not reach a code gain of 15 or more, a saturated code integrator, or the rate ceiling's entries for code lengths below 16 chips (outside the specification's range), which is why coverage fell from 100% / 99.8%. For one or two chips the ceiling lies below the floor; the RTL then gives the floor and the model the ceiling, and no run checks it.
+- The kit's extra DRC rules were not run on the four-lane derivative's new layout: its run was stopped after an hour when memory ran short beside the two others and the clean checkout, and it takes about 6 hours. Its earlier layout passed them, and the main decks pass on the new one.
+- `make views` was not run again in the clean checkout; the views above come from the same layouts and the whole runs with `--record`.
+- A stronger clock root for release 1.0 (`sg13g2_buf_16` for the three root buffers, by the tree step's root buffer or a resize after it) would take back about 0.35 ns of insertion in a timing session; it has not been built, since the layout meets the limit and a new layout needs a new sign-off. Why the tree builder chose the weaker root is not known.
 - The mutant survivors are the known ones, equivalent at the ports: the front end's valid register without a reset (every level) and a lane's normalizer busy flag stuck high (four lanes).
-- Release 1.0's clock insertion at the slow corner rose from 2.118 ns to 2.563 ns, inside the 2.7 ns limit; the cause was not looked into.
+- The new tests hold each beacon at the rate that the model schedules for its lane, and `code_saturation` leaves lanes 2 and 3 idle. The rate ceiling's entries for code lengths of 2 to 15 chips stay in the RTL, outside the register's range and unreached; for one or two chips the ceiling lies below the floor, and there the RTL gives the floor and the model the ceiling.
 - The placed-design check in CI allowed 52.0% of utilization and one flop between core chains. The function fixes add 2.7% of cell area on the fixed outlines (placed 52.2% / 51.9% / 52.5%), and in the four-lane chains a run of five flops that must stay together straddles a strip's end (1,523 to 1,528 flops). The check now takes the final check's 52% within 2 points (3 for the grade) and allows twice the longest kept run less one flop (9). A stitcher that balanced the chains exactly was tried and dropped, because its layout's clock tree put eight RAM clocks behind their capture registers.
 - The metal-only ECO's list, scripts and sign-off configurations stay in the tree for the layout that they were made on: they run at commit `245a1cd`, whose release 1.0 layout their list names (`make metal-eco`, `signoff-metal-eco`, `signoff-metal-eco-whole`, `views-metal-eco` and the ECO's extra-rules configuration). They are not part of `make ci` or `make signoff`.
 - Carried over: no route again after the router's pin-access stop in the ECO stages, no function-changing spare fix tried, the capacitance scaling written in three scripts, release 1.0's synthesis on the kit's library revision 0.1.4, the models' output setup gap within its bound, and the own checks' testbenches repeating the port list.
@@ -135,7 +140,7 @@ Each command builds release 1.0 by default, the four-lane derivative with `LEVEL
 | `make signoff` | for each level, the IHP and sky130 whole sign-off runs, the two power runs and the project's own checks (utilization, insertion and skew, idle power, grid current, TopMetal2, reset simulations, lane latency, scan shift; for the speed grade also clock-path slew, SRAM clocks against their capture registers and the final footprint) |
 | `make grade-constraints`, `make check-constraints` | write the speed grade's constraints from the released ones, or compare the committed copies with what the script writes |
 | `make views` | each level's and its reference's hand-off views for chip integration, from the final layout and the sign-off run |
-| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 39 min, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min), `signoff/incheon_qtr_four_lane_130_extra_rules.toml` for the speed grade, and `signoff/incheon_qtr_metal_eco_extra_rules.toml` for the metal-only ECO's layout (3 h 49 min) |
+| `signoff run signoff/incheon_qtr_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on release 1.0's final layout (3 h 7 min on release 1.3's, most of it in the LU.c group on one core); `signoff/incheon_qtr_four_lane_extra_rules.toml` does the same for the derivative (6 h 1 min), `signoff/incheon_qtr_four_lane_130_extra_rules.toml` for the speed grade, and `signoff/incheon_qtr_metal_eco_extra_rules.toml` for the metal-only ECO's layout (3 h 49 min) |
 | `make metal-eco` | the metal-only fix in `eco/spare_buffer.eco` on release 1.0's layout, with its DEF, netlist and GDS in `build/ihp/metal_eco` and the check of its nets against the list; the list names the layout of `245a1cd`, so this and the three targets below run at that commit |
 | `make signoff-metal-eco` | the sign-off of that layout on the checks that a metal-only fix can move |
 | `make signoff-metal-eco-whole` | the whole sign-off of that layout, then every own check on it (about an hour at 4 threads) |
@@ -143,6 +148,8 @@ Each command builds release 1.0 by default, the four-lane derivative with `LEVEL
 | `make check-selftest` | each own check on its bad inputs |
 
 Every result of release 1.0 came from `make signoff` and then `make views` on a clean checkout of `e5ac57e`. The run of the extra DRC rules, the run under the release bars and the metal-only ECO came later, on the same layout. A clean checkout of `fccf3ad` with an empty `build/` and an empty HOME then rebuilt the same final DEF and netlist, byte for byte, and its `make signoff` passed again (`SIGNOFF PASS incheon_qtr`, 30 passed, the reference open only on its pending rows, every own check passed, 50 minutes at 8 threads).
+
+The layouts repeat exactly at a fixed thread count (`THREADS`, 8 by default); release 1.3's were built at `THREADS=4`. `SIGNOFF_THREADS` (by default `THREADS`) sets the sign-off runs' threads, whose figures do not depend on it, and `scripts/gds_compare.py A B` compares two GDS files apart from the dates that the writer stamps on them.
 
 Test command (what CI runs):
 
